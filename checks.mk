@@ -63,6 +63,16 @@ stage-margins:
 stage-margins-case:
 	$(call refused,python3 scripts/stage_margins.py --dir tests/cases/margins --require place$(,)cts,FAIL$(,) hold)
 
+# CLOCK TREE
+CLOCK_REPORT ?= $(LAYOUT_DIR)/6_final_clock.rpt
+
+clock-check:
+	python3 scripts/clock_check.py $(CLOCK_REPORT)
+
+# The FF axi_clk tree 40 ps early and an SS clk skew of 126 ps.
+clock-check-case:
+	$(call refused,python3 scripts/clock_check.py tests/cases/clock/unbalanced_tree.rpt,FAIL: ff: trees)
+
 own-checks: scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
 
-.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks
+.PHONY: clock-check clock-check-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks

@@ -479,6 +479,18 @@ the two trees against each other. Every AXI4-Lite output comes from an
 ``axi_clk`` register, because a ``clk`` register launching between AXI
 edges would leave 909 ps against the 910 ps output budget.
 
+The built tree is held to three targets at SS and FF by
+``scripts/clock_check.py`` (``make clock-check``):
+
+- The latest register clock arrival at SS is at most 350 ps. The client
+  outputs leave 454 ps of the cycle inside the block, and about 100 ps of
+  that goes to the register's clock-to-output and the output path.
+- The skew among the registers of one clock is at most 100 ps, so that hold
+  repair stays bounded and the port registers see nearly the same clock.
+- The mean arrivals of the ``clk`` and ``axi_clk`` trees differ by at most
+  25 ps. Every crossing is a one-cycle path both ways, so an offset between
+  the trees comes straight off either its setup or its hold margin.
+
 ``rst_n`` is registered at its pin and then once more per unit, so the
 internal reset follows two edges after the pin. The lane inputs pass the
 same two register stages before any logic, so the first lane word after the
