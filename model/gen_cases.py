@@ -13,7 +13,7 @@ import zephyr_sgm_model as model  # noqa: E402
 from zephyr_sgm_model import Op  # noqa: E402
 
 RUNS = ("groups", "errors", "skew", "resize", "contention", "core_reset",
-        "axi_reset", "registers", "latency", "workload")
+        "axi_reset", "registers", "latency", "workload", "reset_port")
 LANE_COUNTS = (6, 7, 8)
 
 THREE_IN_FOUR = (0b0111, 0b1110, 0b1101, 0b1011)
@@ -63,6 +63,14 @@ PROC_COUNTER_STORM = 2
 PROC_ROWS_RACE = 3
 PROC_ROWS_AFTER_CLEAR = 4
 PROC_AXI_RESET = 5
+PROC_RESET_PORT = 6
+
+# Core resets under continuous register traffic. The traffic falls into step
+# with the end of each reset, so the gap after it sweeps a request's whole
+# round trip, at both axi_clk phases, for each length.
+RESET_OFFSETS = 24
+RESET_LENGTHS = (1, 2, 3, 6)
+RESET_GAP = 48
 
 STREAM_BASE = 0x1000
 CHECKPOINT = 2048
@@ -914,6 +922,27 @@ def run_axi_reset(lanes):
     for variant in range(4):
         at = scenario.procedure(at, PROC_AXI_RESET, variant, length=80) + 100
     scenario.stop_and_finish(cycle + 1500)
+    return scenario
+
+
+def run_reset_port(lanes):
+    scenario = Scenario("reset_port", lanes)
+    groups = {2: [0, 1, 2], 5: [3, 4], 0: list(range(5, lanes))}
+    cycle = base_setup(scenario, groups)
+    for lane in range(lanes):
+        scenario.pattern(cycle, lane, THREE_IN_FOUR[(lane + 2) % 4])
+        scenario.start(cycle + 3 * lane, lane, 0x30)
+    resets = []
+    reset = 100
+    for trial in range(RESET_OFFSETS * len(RESET_LENGTHS)):
+        length = RESET_LENGTHS[trial // RESET_OFFSETS]
+        resets.append((reset, length))
+        reset += length + RESET_GAP + trial % RESET_OFFSETS
+    window = reset + 100
+    first = scenario.procedure(cycle + 900, PROC_RESET_PORT, window, length=window + 100)
+    for reset, length in resets:
+        scenario.ops.append(Op(first + reset, model.OP_CORE_RESET, arg=length))
+    scenario.stop_and_finish(first + window + 200)
     return scenario
 
 

@@ -3,6 +3,7 @@ module sgm_axil_slave (
   // core side
   input  logic        clk,
   input  logic        rst,
+  input  logic        pin_reset,        // reset pin stage, ahead of rst
   output logic        req_take,
   output logic        req_write,
   output logic [9:0]  req_addr,         // word address, AXI bits 11:2
@@ -45,11 +46,13 @@ module sgm_axil_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // CORE RESET FLAG
+  // The flag is set from the pin stage and held through the core reset, so
+  // the AXI side sees the reset before the core registers clear.
   logic core_flag;
   logic flag_ack;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | pin_reset) begin
       core_flag <= 1'b1;
     end else if (flag_ack) begin
       core_flag <= 1'b0;
@@ -71,7 +74,7 @@ module sgm_axil_slave (
     req_seen <= req_valid;
   end
 
-  assign take = req_valid & ~req_seen & ~rst & ~core_flag & ~req_cancel;
+  assign take = req_valid & ~req_seen & ~rst & ~core_flag & ~pin_reset & ~req_cancel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,7 +138,7 @@ module sgm_axil_slave (
   logic write_error;
   logic read_error;
 
-  assign core_down = core_flag;
+  assign core_down = core_flag | pin_reset;
   assign write_doomed = write_fail | core_down;
   assign read_doomed = read_fail | core_down;
   assign write_complete = aw_held & w_held;

@@ -46,28 +46,41 @@ module sgm_lane_front #(
 );
 
   // INPUT STAGES
-
-  // The valid and sof stages are not reset, because the word sampled while
-  // the delayed reset is still high must reach the framer.
+  // Three stages, one for each stage of the core reset pipeline. The valid
+  // and sof stages are not reset, because the word sampled while the
+  // delayed reset is still high must reach the framer.
+  logic        s0_valid;
+  logic        s0_sof;
+  logic [63:0] s0_data;
   logic        s1_valid;
   logic        s1_sof;
   logic [63:0] s1_data;
   logic        s2_valid;
   logic        s2_sof;
   logic [63:0] s2_data;
+  logic        s0_clk;
   logic        s1_clk;
   logic        s2_clk;
 
   always_ff @(posedge clk) begin
-    s1_valid <= lane_valid;
-    s1_sof <= lane_sof;
+    s0_valid <= lane_valid;
+    s0_sof <= lane_sof;
+    s1_valid <= s0_valid;
+    s1_sof <= s0_sof;
     s2_valid <= s1_valid;
     s2_sof <= s1_sof;
   end
 
-  sgm_clock_gate u_s1_gate (
+  sgm_clock_gate u_s0_gate (
     .clk         (clk),
     .enable      (lane_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  sgm_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
@@ -79,8 +92,12 @@ module sgm_lane_front #(
     .gated_clk   (s2_clk)
   );
 
+  always_ff @(posedge s0_clk) begin
+    s0_data <= lane_data;
+  end
+
   always_ff @(posedge s1_clk) begin
-    s1_data <= lane_data;
+    s1_data <= s0_data;
   end
 
   always_ff @(posedge s2_clk) begin
@@ -105,9 +122,9 @@ module sgm_lane_front #(
   assign rx_rsz_member = s2_data[37:35];
 
   // CRC-8
-  // The check runs on the first input stage and is registered beside the
-  // second, because the XOR tree and the compare would otherwise sit in
-  // front of the framer decision in one cycle.
+  // The check runs on s1_data and is registered beside s2_data, because the
+  // XOR tree and the compare would otherwise sit in front of the framer
+  // decision in one cycle.
   logic [7:0] crc_calc;
   logic       s1_crc_ok;
   logic       crc_ok;

@@ -42,12 +42,14 @@ module zephyr_sgm #(
   // RESET DISTRIBUTION
   localparam int RESETS = 7;
 
+  logic              pin_reset;
   logic [RESETS-1:0] rst;
 
   sgm_reset_pipe #(.N(RESETS)) u_reset_pipe (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pin_reset (pin_reset),
+    .rst       (rst)
   );
 
   // MAPS
@@ -325,6 +327,7 @@ module zephyr_sgm #(
   sgm_axil_slave u_axil (
     .clk           (clk),
     .rst           (rst[6]),
+    .pin_reset     (pin_reset),
     .req_take      (req_take),
     .req_write     (req_write),
     .req_addr      (req_addr),

@@ -43,6 +43,8 @@ module zephyr_sgm_checker #(
   localparam int AXI_TIMEOUT = 200;
   localparam int PROGRAM_SLACK = 12;
   localparam int LATENCY_LIMIT = 17;
+  localparam int CORE_RESET_DELAY = 3;   // reset edge to the edge at which the core registers clear
+  localparam int PORT_REQUESTS = 8192;
   localparam logic [31:0] PAYLOAD_SCRAMBLE = 32'hFFF8_0000;   // hash bits folded into the word's top
 
   // PROGRAM OPERATIONS
@@ -512,8 +514,8 @@ module zephyr_sgm_checker #(
         OP_CORE_RESET: begin
           program_reset_from = cycle;
           program_reset_to = cycle + int'(op[15:0]);
-          reset_skip_cycle = cycle + 2;
-          reset_quiet_until = cycle + int'(op[15:0]) + 2;
+          reset_skip_cycle = cycle + CORE_RESET_DELAY;
+          reset_quiet_until = cycle + int'(op[15:0]) + CORE_RESET_DELAY;
         end
         OP_MEASURE_START: measure_begin = cycle;
         OP_MEASURE_END: measure_end = cycle;
@@ -918,7 +920,7 @@ module zephyr_sgm_checker #(
           fail($sformatf("irq is %b, expected %b", irq, op[0]));
         end
       end
-      OP_PROCEDURE: run_procedure(int'(op[7:0]), int'(op[15:8]));
+      OP_PROCEDURE: run_procedure(int'(op[7:0]), int'(op[31:8]));
       default: fail($sformatf("unknown register operation %h", op[95:88]));
     endcase
   endtask
@@ -938,6 +940,49 @@ module zephyr_sgm_checker #(
     end
   end
 
+  // CORE RESET AT THE AXI PORT
+  // The core registers take their reset values CORE_RESET_DELAY edges after
+  // every edge that samples rst_n low. No AW, W or AR handshake may fall on
+  // such an edge, in any run.
+  int unsigned reset_first [$];          // first edge of each core reset that samples rst_n low
+  int unsigned reset_last [$];
+  bit reset_open = 1'b0;
+  logic [7:0] reset_history = '0;        // rst_n sampled low, newest edge in bit 0
+  int unsigned axi_parity = 1;           // axi_clk rises at the clk edges of this parity
+
+  function automatic bit axi_handshake();
+    return (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)
+           || (s_axi_arvalid && s_axi_arready === 1'b1);
+  endfunction
+
+  function automatic int unsigned axi_edge_after(input int unsigned edge_number, input int count);
+    return edge_number + ((edge_number + 1) % 2 == axi_parity ? 1 : 2) + 2 * (count - 1);
+  endfunction
+
+  // Sampled 2 ps after the falling edge, once the bench has set its inputs
+  // for the next rising edge
+  always @(negedge clk) begin
+    int unsigned next_edge;
+    #0.002;
+    next_edge = edge_count + 1;
+    reset_history = {reset_history[6:0], rst_n !== 1'b1};
+    if (reset_history[0] && !reset_open) begin
+      reset_first.push_back(next_edge);
+      reset_open = 1'b1;
+    end else if (!reset_history[0] && reset_open) begin
+      reset_last.push_back(next_edge - 1);
+      reset_open = 1'b0;
+    end
+    if (!axi_clk) begin
+      axi_parity = next_edge % 2;
+      if (reset_history[CORE_RESET_DELAY] && axi_handshake()) begin
+        fail($sformatf("AXI handshake (AW %b%b, W %b%b, AR %b%b) at edge %0d, while the core is in reset",
+                       s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_arvalid,
+                       s_axi_arready, next_edge));
+      end
+    end
+  end
+
   // REGISTER PROCEDURES
   task automatic run_procedure(input int number, input int arg);
     case (number)
@@ -946,6 +991,7 @@ module zephyr_sgm_checker #(
       3: rows_race_procedure(arg);
       4: rows_after_clear_procedure(arg);
       5: axi_reset_procedure(arg);
+      6: reset_port_procedure(arg);
       default: fail($sformatf("unknown procedure %0d", number));
     endcase
   endtask
@@ -1073,6 +1119,259 @@ module zephyr_sgm_checker #(
                      trial, data, response));
     end
     axi_phase();
+  endtask
+
+  // IRQ_ENABLE written and read in turn for `cycles`, with the next request
+  // presented right after each handshake, around the core resets of the
+  // program. Responses and READY are judged against the resets afterwards.
+  bit port_write [PORT_REQUESTS];
+  logic [7:0] port_value [PORT_REQUESTS];
+  int unsigned port_accepted [PORT_REQUESTS];
+  int unsigned port_answered [PORT_REQUESTS];
+  logic [1:0] port_response [PORT_REQUESTS];
+  logic [31:0] port_data [PORT_REQUESTS];
+  int unsigned ready_edge [$];
+  bit ready_high [$];
+
+  task automatic present_port_request(input int index);
+    port_write[index] = index % 2 == 0;
+    port_value[index] = 8'((index / 2) % 255 + 1);
+    port_accepted[index] = 0;
+    port_answered[index] = 0;
+    port_response[index] = 2'b11;
+    port_data[index] = '0;
+    if (port_write[index]) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_IRQ_ENABLE;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'(port_value[index]);
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = REG_IRQ_ENABLE;
+    end
+  endtask
+
+  task automatic reset_port_procedure(input int cycles);
+    int end_cycle;
+    int requests;
+    int current;
+    int index;
+    int waited;
+    int open_writes [$];
+    int open_reads [$];
+    int unsigned next_edge;
+    int unsigned first_edge;
+    int unsigned last_edge;
+    bit address_done;
+    bit data_done;
+    bit progress;
+    end_cycle = program_cycle_next() + cycles;
+    first_edge = edge_count + 1;
+    ready_edge.delete();
+    ready_high.delete();
+    requests = 1;
+    current = 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    present_port_request(0);
+    waited = 0;
+
+    // TRAFFIC
+    while ((current >= 0 || open_writes.size() != 0 || open_reads.size() != 0) && waited < AXI_TIMEOUT) begin
+      next_edge = edge_count + 1;
+      progress = 1'b0;
+      ready_edge.push_back(next_edge);
+      ready_high.push_back(s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0);
+      if (current >= 0 && port_write[current]) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+          address_done = 1'b1;
+          progress = 1'b1;
+        end
+        if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+          data_done = 1'b1;
+          progress = 1'b1;
+        end
+        if (progress && port_accepted[current] == 0) begin
+          port_accepted[current] = next_edge;
+          open_writes.push_back(current);
+        end
+      end else if (current >= 0 && s_axi_arvalid && s_axi_arready === 1'b1) begin
+        address_done = 1'b1;
+        data_done = 1'b1;
+        progress = 1'b1;
+        port_accepted[current] = next_edge;
+        open_reads.push_back(current);
+      end
+      if (s_axi_bvalid === 1'b1) begin
+        progress = 1'b1;
+        if (open_writes.size() == 0) begin
+          fail($sformatf("write response at edge %0d without an open write", next_edge));
+        end else begin
+          index = open_writes.pop_front();
+          port_answered[index] = next_edge;
+          port_response[index] = s_axi_bresp;
+        end
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        progress = 1'b1;
+        if (open_reads.size() == 0) begin
+          fail($sformatf("read response at edge %0d without an open read", next_edge));
+        end else begin
+          index = open_reads.pop_front();
+          port_answered[index] = next_edge;
+          port_response[index] = s_axi_rresp;
+          port_data[index] = s_axi_rdata;
+        end
+      end
+      waited = progress ? 0 : waited + 1;
+
+      axi_phase();
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_done) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (current >= 0 && address_done && data_done) begin
+        address_done = 1'b0;
+        data_done = 1'b0;
+        current = -1;
+        if (program_cycle_next() < end_cycle && requests < PORT_REQUESTS) begin
+          current = requests;
+          requests++;
+          present_port_request(current);
+        end
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    last_edge = edge_count;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("reset_port: no handshake or response for %0d AXI cycles", AXI_TIMEOUT));
+    end
+    judge_port_requests(requests, first_edge, last_edge);
+  endtask
+
+  task automatic judge_port_requests(input int requests, input int unsigned first_edge,
+                                     input int unsigned last_edge);
+    int unsigned window_first [$];        // first reset edge of each reset in the window
+    int unsigned seen_edge [$];           // first axi_clk edge after it
+    int unsigned ready_limit;
+    int resets;
+    int on_axi_edge;
+    int slverr_count;
+    int first_reads;
+    int first_writes;
+    int first_wait;
+    int first_request;
+    bit doomed;
+    bit cleared;
+    logic [1:0] expected_response;
+    logic [31:0] expected_data;
+
+    // RESETS OF THE WINDOW
+    resets = 0;
+    on_axi_edge = 0;
+    first_reads = 0;
+    first_writes = 0;
+    first_wait = 0;
+    for (int r = 0; r < reset_first.size(); r++) begin
+      if (reset_first[r] <= first_edge || reset_first[r] >= last_edge || r >= reset_last.size()) begin
+        continue;
+      end
+      window_first.push_back(reset_first[r]);
+      seen_edge.push_back(axi_edge_after(reset_first[r], 1));
+      resets++;
+      if (reset_first[r] % 2 == axi_parity) begin
+        on_axi_edge++;
+      end
+
+      // READY low after the edge that sees the reset, while the core is in reset
+      for (int sample = 0; sample < ready_edge.size(); sample++) begin
+        if (ready_edge[sample] > seen_edge[resets - 1] && ready_edge[sample] <= reset_last[r] + CORE_RESET_DELAY
+            && ready_high[sample]) begin
+          fail($sformatf("reset at edges %0d to %0d: READY high at edge %0d, after the port saw the reset at %0d",
+                         reset_first[r], reset_last[r], ready_edge[sample], seen_edge[resets - 1]));
+        end
+      end
+
+      // First request taken after the reset, within four axi_clk edges of its end
+      first_request = -1;
+      for (int i = 0; i < requests; i++) begin
+        if (port_accepted[i] > seen_edge[resets - 1]) begin
+          first_request = i;
+          break;
+        end
+      end
+      ready_limit = axi_edge_after(reset_last[r] + 1, 4);
+      if (first_request < 0) begin
+        fail($sformatf("reset at edges %0d to %0d: no request taken after it", reset_first[r], reset_last[r]));
+      end else if (port_accepted[first_request] > ready_limit) begin
+        fail($sformatf("reset at edges %0d to %0d: first request taken at edge %0d, after edge %0d",
+                       reset_first[r], reset_last[r], port_accepted[first_request], ready_limit));
+      end else begin
+        if ((int'(port_accepted[first_request]) - int'(reset_last[r])) / 2 > first_wait) begin
+          first_wait = (int'(port_accepted[first_request]) - int'(reset_last[r])) / 2;
+        end
+        if (port_write[first_request]) begin
+          first_writes++;
+        end else begin
+          first_reads++;
+        end
+      end
+    end
+
+    // RESPONSES
+    slverr_count = 0;
+    for (int i = 0; i < requests; i++) begin
+      if (port_accepted[i] == 0) begin
+        continue;
+      end
+      if (port_answered[i] == 0) begin
+        fail($sformatf("reset_port request %0d, taken at edge %0d, never answered", i, port_accepted[i]));
+        continue;
+      end
+
+      // SLVERR when a reset is seen after the request is taken and before its response
+      doomed = 1'b0;
+      for (int r = 0; r < seen_edge.size(); r++) begin
+        if (seen_edge[r] >= port_accepted[i]) begin
+          doomed = port_answered[i] > seen_edge[r];
+          break;
+        end
+      end
+      expected_response = doomed ? 2'b10 : 2'b00;
+
+      // An OKAY read returns the write before it, unless a reset came between
+      expected_data = '0;
+      if (!port_write[i] && !doomed && port_response[i - 1] == 2'b00) begin
+        cleared = 1'b0;
+        for (int r = 0; r < window_first.size(); r++) begin
+          if (window_first[r] > port_accepted[i - 1] && window_first[r] <= port_accepted[i]) begin
+            cleared = 1'b1;
+          end
+        end
+        expected_data = cleared ? 32'd0 : 32'(port_value[i - 1]);
+      end
+      if (port_response[i] !== expected_response
+          || (!port_write[i] && port_data[i] !== expected_data)) begin
+        fail($sformatf("reset_port %s %0d taken at edge %0d, answered at %0d: %b %h, expected %b %h",
+                       port_write[i] ? "write" : "read", i, port_accepted[i], port_answered[i], port_response[i],
+                       port_data[i], expected_response, expected_data));
+      end
+      if (port_response[i] === 2'b10) begin
+        slverr_count++;
+      end
+    end
+
+    $display("reset_port: %0d requests, %0d core resets (%0d on an axi_clk edge), %0d SLVERR, first access after a reset: %0d reads, %0d writes, taken at most %0d axi_clk edges after the reset",
+             requests, resets, on_axi_edge, slverr_count, first_reads, first_writes, first_wait);
+    if (on_axi_edge == 0 || on_axi_edge == resets || slverr_count == 0 || first_reads == 0 || first_writes == 0) begin
+      fail("reset_port: the resets do not cover both axi_clk phases, SLVERR answers and both first accesses");
+    end
   endtask
 
   // CRC_ERRORS of a lane that counts nearly every cycle, read back to back,
