@@ -73,6 +73,20 @@ clock-check:
 clock-check-case:
 	$(call refused,python3 scripts/clock_check.py tests/cases/clock/unbalanced_tree.rpt,FAIL: ff: trees)
 
-own-checks: scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
+# AXI PORT DURING CORE RESET
+# The front end reads the core reset from the distribution stage again, so
+# READY is still high at the first edges of the core reset. The bench must
+# refuse it.
+RESET_CASE_DIR := $(BUILD)/bench/reset_case
 
-.PHONY: clock-check clock-check-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks
+bench-reset-case:
+	@rm -rf $(RESET_CASE_DIR) && mkdir -p $(RESET_CASE_DIR) && cp -r rtl $(RESET_CASE_DIR)/
+	patch -s -d $(RESET_CASE_DIR) -p1 < tests/cases/reset_port/late_flag.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GLANES=6 --top-module zephyr_sgm_lanes_tb \
+	  -Mdir $(RESET_CASE_DIR)/obj $(patsubst rtl/%,$(RESET_CASE_DIR)/rtl/%,$(BENCH_FILES)) > $(RESET_CASE_DIR)/build.log 2>&1
+	$(call refused,$(RESET_CASE_DIR)/obj/Vzephyr_sgm_lanes_tb +test=reset_port +period_ns=0.909 \
+	  | awk '{print} /^BENCH FAIL/ {failed = 1} END {exit failed}',while the core is in reset)
+
+own-checks: bench-reset-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
+
+.PHONY: bench-reset-case clock-check clock-check-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks
