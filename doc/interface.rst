@@ -41,36 +41,39 @@ Core reset
 ^^^^^^^^^^
 
 ``rst_n`` is sampled at every ``clk`` edge. An edge that samples it low is a
-reset edge. The internal core reset follows two edges later, and the lane
-inputs pass the same two register stages, so the lane word sampled at the
-first edge that samples ``rst_n`` high is the first word processed.
+reset edge. The core registers take their reset values three edges after
+each reset edge, so a reset whose first reset edge is E and whose last is L
+holds the core in reset at the edges E+3 to L+3. The lane inputs pass the
+same three register stages, so the lane word sampled at the first edge that
+samples ``rst_n`` high is the first word processed.
 
 A core reset alone clears the lane framers, the deskew queues, the packers,
 the distribution queues, both lane maps, the resize state and every counter
-and register of the register file. ``client_valid`` is low from the second
-reset edge until rows flow again. After the reset every lane is unmapped. Its
-framer still hunts, locks and counts CRC errors, but its words are discarded
-until software maps the lane.
+and register of the register file. ``client_valid`` is low after edge E+3
+until rows flow again. After the reset every lane is unmapped. Its framer
+still hunts, locks and counts CRC errors, but its words are discarded until
+software maps the lane.
 
-The AXI4-Lite port is not reset by ``rst_n``, but it must not forward a
-request into a core that is in reset:
+The AXI4-Lite port is not reset by ``rst_n``, and it accepts no transfer
+while the core is in reset:
 
-- From the first ``axi_clk`` edge at which the port sees the core reset, it
-  holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
-- Every request that was accepted and whose response has not been presented
-  (BVALID or RVALID) by that edge is answered with SLVERR (``2'b10``). A read
-  answered so returns zero data. A response already presented stays as it
-  is until its handshake.
-- The port sees a core reset at most two ``axi_clk`` edges after the first
-  reset edge, even for a reset edge between two ``axi_clk`` edges.
+- The port sees the reset at the first ``axi_clk`` edge after E. A request
+  can still be accepted at that edge. From the next ``axi_clk`` edge on,
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, so no
+  handshake falls on an edge from E+3 to L+3.
+- Every request accepted at or before the edge that sees the reset, whose
+  response (BVALID or RVALID) is not high at that edge, is answered with
+  SLVERR (``2'b10``). A write counts as accepted once its AW or its W is
+  accepted. A read answered so returns zero data. A response already
+  presented stays as it is until its handshake.
 - READY returns at most four ``axi_clk`` edges after the first ``clk`` edge
   that samples ``rst_n`` high, once any response presented before the reset
-  has been taken. From then on requests are served normally and
-  see reset values.
+  has been taken. From then on requests are served normally and see reset
+  values.
 
-A request accepted before the reset may or may not have reached the core. Its
-effect, if any, is cleared by the reset. Every accepted request gets exactly
-one response.
+A request accepted before the reset may or may not have reached the core.
+Its effect, if any, is cleared by the reset. Every accepted request gets
+exactly one response.
 
 AXI reset
 ^^^^^^^^^

@@ -361,8 +361,8 @@ has no backlog, so its words take the forwarding path.
 
    * - Step
      - Cycles
-   * - Input register and the stage matched to the reset pipeline
-     - 2
+   * - Input register and the two stages matched to the reset pipeline
+     - 3
    * - Forward register, read buffer input register and head register
      - 3
    * - Rotation loop, select register and complete row
@@ -370,7 +370,7 @@ has no backlog, so its words take the forwarding path.
    * - Intake register, macro input register and output register
      - 3
    * - Total
-     - 10 to 12, against a limit of 17
+     - 11 to 13, against a limit of 17
 
 The path through the macro takes 14 cycles at full rate before pair
 arbitration, and 17 or more for a lane below full rate, so it cannot meet
@@ -491,11 +491,14 @@ The built tree is held to three targets at SS and FF by
   25 ps. Every crossing is a one-cycle path both ways, so an offset between
   the trees comes straight off either its setup or its hold margin.
 
-``rst_n`` is registered at its pin and then once more per unit, so the
-internal reset follows two edges after the pin. The lane inputs pass the
-same two register stages before any logic, so the first lane word after the
-reset ends meets logic that is out of reset. ``axi_rst_n`` acts directly on
-the ``axi_clk`` registers, which are few.
+``rst_n`` is registered at its pin, delayed by one more register and then
+registered once more per unit, so the internal reset follows three edges
+after the pin. The lane inputs pass the same three register stages before
+any logic, so the first lane word after the reset ends meets logic that is
+out of reset. The AXI front end reads the pin stage, two edges ahead of the
+units, so its READY outputs are low at every ``axi_clk`` edge at which the
+core is in reset, at either phase of ``axi_clk``. ``axi_rst_n`` acts
+directly on the ``axi_clk`` registers, which are few.
 
 Every clock gate is the kit's integrated gate behind ``sgm_clock_gate``. Its
 enable is forced high while the unit's reset is asserted, so a synchronous
