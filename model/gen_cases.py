@@ -13,7 +13,7 @@ import zephyr_sgm_model as model  # noqa: E402
 from zephyr_sgm_model import Op  # noqa: E402
 
 RUNS = ("groups", "errors", "skew", "resize", "contention", "core_reset",
-        "axi_reset", "registers", "latency", "workload")
+        "axi_reset", "registers", "latency", "workload", "backlog")
 LANE_COUNTS = (6, 7, 8)
 
 THREE_IN_FOUR = (0b0111, 0b1110, 0b1101, 0b1011)
@@ -30,6 +30,8 @@ LATE_LAG = 40
 ROW_SHIFT = 32                         # 24 words, three rows at three words in four
 LEAD_PAUSE = 128                       # 96 words of lead
 LEAD_HOLD = 320
+BACKLOG_LAG = 107                      # 80 words at three in four
+BACKLOG_MARGIN = 128
 
 # Map steps on lanes 0 to 5, each APPLY changing some groups and leaving others
 APPLY_SEQUENCE = (
@@ -842,6 +844,47 @@ def run_latency(lanes):
             scenario.pattern(cycle, lane, others)
             previous = lane
     scenario.stop_and_finish(cycle + 40)
+    return scenario
+
+
+def run_backlog(lanes):
+    """A late member leaves its group by a resize while the early members hold a backlog.
+
+    Lanes 0 and 1 share a deskew macro and a gap phase, and lane 2 starts 80
+    words behind them. From frame T lane 2 forms group 6 alone and stops once
+    the resize is complete, so group 2 is then alone on the bus. Its rows are
+    held to the latency limit from the time at which the backlog can have
+    drained at a quarter word a cycle, plus a margin.
+    """
+    scenario = Scenario("backlog", lanes)
+    early, late = [0, 1], 2
+    group, spare = 2, 6
+    cycle = base_setup(scenario, {group: early + [late]})
+    mfc = 0x60
+    for lane in range(lanes):
+        mask = THREE_IN_FOUR[2] if lane in early else THREE_IN_FOUR[(lane + 2) % 4]
+        scenario.pattern(cycle, lane, mask)
+        scenario.start(cycle + (BACKLOG_LAG if lane == late else 0), lane, mfc)
+    until = cycle + 16 * 342
+    target = (mfc + 3) & 0xFF
+
+    at = scenario.shadow_changes(cycle + 120, {group: early, spare: [late]})
+    arm = quiet_cycle(scenario, at, until=until)
+    if arm + AXI_SPACING + 30 > overhead_cycle(scenario, early[0], (target - 1) & 0xFF, until):
+        raise model.ScenarioError(f"backlog at {lanes} lanes: ARM at {arm} comes too late")
+    scenario.control(arm, model.CONTROL_ARM)
+    scenario.announce(arm, late, target - 1, target - 1, target, spare, 0)
+    scenario.header(arm, late, spare, 0, from_mfc=target)
+    committed = quiet_cycle(scenario, overhead_cycle(scenario, late, (target - 1) & 0xFF, until) + 40, until=until)
+    scenario.read(committed, model.REG_STATUS)
+
+    switch = overhead_cycle(scenario, late, target, until)
+    stop = overhead_cycle(scenario, late, (target + 1) & 0xFF, until) + 40
+    scenario.read(quiet_cycle(scenario, stop, until=until), model.REG_STATUS)
+    scenario.lane(stop, model.OP_STOP, late)
+    backlog = BACKLOG_LAG * 3 // 4
+    scenario.ops.append(Op(switch + 4 * backlog + BACKLOG_MARGIN, model.OP_LATENCY, arg=1 << group))
+    scenario.stop_and_finish(switch + 6 * 342)
     return scenario
 
 

@@ -9,6 +9,7 @@ module sgm_deskew_port (
   output logic [1:0]   write_grant,
   output logic [1:0]   read_issue,
   output logic [1:0]   macro_empty,
+  output logic [1:0]   last_read,
   output logic [1:0]   read_valid,
   output logic [255:0] read_data
 );
@@ -19,6 +20,10 @@ module sgm_deskew_port (
   logic [5:0] row_count [0:1];
 
   // READS IN FLIGHT
+
+  // A lane counts as empty once its last read has passed the macro inputs.
+  // A word forwarded from then on reaches the read buffer input register
+  // with or after that row, never before it.
   logic [1:0] access_read;    // macro inputs hold a read
   logic [1:0] macro_read;     // macro output holds read data
 
@@ -50,7 +55,8 @@ module sgm_deskew_port (
     for (int l = 0; l < 2; l++) begin
       write_grant[l] = write_any & (write_lane == l[0]);
       read_issue[l] = read_any & (read_lane == l[0]);
-      macro_empty[l] = (row_count[l] == 6'd0) & ~access_read[l] & ~macro_read[l] & ~read_valid[l];
+      macro_empty[l] = (row_count[l] == 6'd0) & ~access_read[l];
+      last_read[l] = (row_count[l] == 6'd0) & access_read[l];
     end
   end
 

@@ -83,6 +83,7 @@ module sgm_lane_array #(
   logic [SLOTS-1:0]     slot_write_grant;
   logic [SLOTS-1:0]     slot_read_issue;
   logic [SLOTS-1:0]     slot_macro_empty;
+  logic [SLOTS-1:0]     slot_last_read;
   logic [SLOTS-1:0]     slot_read_valid;
   logic [256*PAIRS-1:0] pair_read_data;
 
@@ -148,6 +149,7 @@ module sgm_lane_array #(
       .write_grant  (slot_write_grant[n]),
       .read_issue   (slot_read_issue[n]),
       .macro_empty  (slot_macro_empty[n]),
+      .last_read    (slot_last_read[n]),
       .row_valid    (slot_row_valid[n]),
       .row_data     (slot_row_data[256*n +: 256]),
       .read_room    (slot_read_room[n]),
@@ -219,6 +221,7 @@ module sgm_lane_array #(
       .write_grant (slot_write_grant[2*p +: 2]),
       .read_issue  (slot_read_issue[2*p +: 2]),
       .macro_empty (slot_macro_empty[2*p +: 2]),
+      .last_read   (slot_last_read[2*p +: 2]),
       .read_valid  (slot_read_valid[2*p +: 2]),
       .read_data   (pair_read_data[256*p +: 256])
     );

@@ -21,6 +21,7 @@ module sgm_lane_front #(
   input  logic         write_grant,
   input  logic         read_issue,
   input  logic         macro_empty,
+  input  logic         last_read,
   output logic         row_valid,
   output logic [255:0] row_data,
   output logic         read_room,
@@ -309,6 +310,7 @@ module sgm_lane_front #(
   logic [2:0]  gear_next_count;
   logic        gear_shift;
   logic        row_free;
+  logic        row_hold;
   logic        row_go;
   logic        gear_load;
   logic        gear_clk;
@@ -316,6 +318,12 @@ module sgm_lane_front #(
   logic        fwd_clk;
 
   assign row_free = ~row_valid | write_grant;
+
+  // No row is formed while the last stored row's read is at the macro inputs.
+  // The gearbox has room for that one cycle and forwarding opens in the next.
+  // A macro round trip lasts about as long as four words take to arrive, so
+  // a new row here would keep a lane that has no backlog on the macro path.
+  assign row_hold = last_read & ~row_valid;
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -350,7 +358,7 @@ module sgm_lane_front #(
     end
 
     // complete row to the held row
-    if (~forward_ok & row_free & (gear_next_count >= 3'd4)) begin
+    if (~forward_ok & row_free & ~row_hold & (gear_next_count >= 3'd4)) begin
       row_go = 1'b1;
       row_next = {gear_next[3], gear_next[2], gear_next[1], gear_next[0]};
       gear_next[0] = gear_next[4];

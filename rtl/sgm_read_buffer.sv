@@ -74,13 +74,19 @@ module sgm_read_buffer #(
   logic [3:0]  in_count;
   logic        in_any;
   logic [63:0] in_first;
+  logic [2:0]  fwd_offset;
+  logic [4:0]  write_sum;
 
+  // The last row of a backlog and the first forwarded word can arrive in one
+  // cycle. The word then goes into the entry after the row.
   assign in_any = in_row_valid | in_fwd_valid;
-  assign in_count = in_row_valid ? 4'd4 : {3'd0, in_fwd_valid};
+  assign in_count = {1'b0, in_row_valid, 1'b0, in_fwd_valid};
   assign in_first = in_row_valid ? in_row_data[63:0] : in_fwd_word;
+  assign fwd_offset = {in_row_valid, 2'd0};
 
   assign read_next = (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
-  assign write_next = (write_ptr + in_count >= 4'(DEPTH)) ? write_ptr + in_count - 4'(DEPTH) : write_ptr + in_count;
+  assign write_sum = {1'b0, write_ptr} + {1'b0, in_count};
+  assign write_next = (write_sum >= 5'(DEPTH)) ? 4'(write_sum - 5'(DEPTH)) : write_sum[3:0];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [3:0]  offset;
@@ -90,8 +96,8 @@ module sgm_read_buffer #(
     logic [63:0] entry_word;
 
     assign offset = (4'(i) >= write_ptr) ? 4'(i) - write_ptr : 4'(i + DEPTH) - write_ptr;
-    assign entry_write = in_row_valid ? (offset < 4'd4) : (in_fwd_valid & (offset == 4'd0));
-    assign entry_data = in_row_valid ? in_row_data[offset[1:0] * 64 +: 64] : in_fwd_word;
+    assign entry_write = (in_row_valid & (offset < 4'd4)) | (in_fwd_valid & (offset == {1'b0, fwd_offset}));
+    assign entry_data = (in_row_valid & (offset < 4'd4)) ? in_row_data[offset[1:0] * 64 +: 64] : in_fwd_word;
 
     sgm_clock_gate u_gate (
       .clk         (clk),

@@ -43,6 +43,7 @@ module zephyr_sgm_checker #(
   localparam int AXI_TIMEOUT = 200;
   localparam int PROGRAM_SLACK = 12;
   localparam int LATENCY_LIMIT = 17;
+  localparam int LATENCY_MIN_ROWS = 64;
   localparam logic [31:0] PAYLOAD_SCRAMBLE = 32'hFFF8_0000;   // hash bits folded into the word's top
 
   // PROGRAM OPERATIONS
@@ -329,7 +330,12 @@ module zephyr_sgm_checker #(
   int measure_end = -1;
   int measure_rows = 0;
   bit latency_enabled = 1'b0;
+  logic [GROUPS-1:0] latency_clients = '0;   // clients measured, every client when zero
+  int latency_from = 0;
   int latency_worst = 0;
+  int latency_rows = 0;
+  int latency_skipped = 0;
+  int last_row_cycle [GROUPS] = '{default: -1};
   int reset_skip_cycle = -1;
   int reset_quiet_until = -1;
 
@@ -419,6 +425,7 @@ module zephyr_sgm_checker #(
     bit mismatch;
     client = int'(client_id);
     rows_seen[client]++;
+    last_row_cycle[client] = cycle;
     rows_total++;
     if (measure_begin >= 0 && cycle >= measure_begin && (measure_end < 0 || cycle < measure_end)) begin
       measure_rows++;
@@ -454,7 +461,21 @@ module zephyr_sgm_checker #(
     end
     // Edges from the one that samples the word to the one that samples the row
     latency = cycle + 1 - latest;
+    if (latency_enabled && latency_clients != '0) begin
+      if (!latency_clients[client] || latest < latency_from) begin
+        return;
+      end
+
+      // The limit holds only with no other client on the bus since the latest word
+      for (int other = 0; other < GROUPS; other++) begin
+        if (other != client && last_row_cycle[other] >= latest) begin
+          latency_skipped++;
+          return;
+        end
+      end
+    end
     if (latency_enabled) begin
+      latency_rows++;
       if (latency > latency_worst) begin
         latency_worst = latency;
       end
@@ -517,7 +538,11 @@ module zephyr_sgm_checker #(
         end
         OP_MEASURE_START: measure_begin = cycle;
         OP_MEASURE_END: measure_end = cycle;
-        OP_LATENCY: latency_enabled = 1'b1;
+        OP_LATENCY: begin
+          latency_enabled = 1'b1;
+          latency_clients = op[GROUPS-1:0];
+          latency_from = cycle;
+        end
         OP_FINISH: finish_cycle = cycle;
         default: lane_operation(op);
       endcase
@@ -645,6 +670,10 @@ module zephyr_sgm_checker #(
     end
     if (latency_enabled) begin
       $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("latency: %0d rows measured, %0d left out behind another client", latency_rows, latency_skipped);
+      if (latency_rows < LATENCY_MIN_ROWS) begin
+        fail($sformatf("latency measured on %0d rows, fewer than %0d", latency_rows, LATENCY_MIN_ROWS));
+      end
     end
     if (measure_begin >= 0 && measure_end > measure_begin) begin
       $display("FIGURE rows_per_kcycle %0.2f", real'(measure_rows) * 1000.0 / real'(measure_end - measure_begin));
