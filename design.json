@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=latency",
       "+test=workload",
-      "+test=reset_port"
+      "+test=reset_port",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",
