@@ -66,7 +66,8 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=recovery"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,7 +13,7 @@ import zephyr_sgm_model as model  # noqa: E402
 from zephyr_sgm_model import Op  # noqa: E402
 
 RUNS = ("groups", "errors", "skew", "resize", "contention", "core_reset",
-        "axi_reset", "registers", "latency", "workload")
+        "axi_reset", "registers", "latency", "workload", "recovery")
 LANE_COUNTS = (6, 7, 8)
 
 THREE_IN_FOUR = (0b0111, 0b1110, 0b1101, 0b1011)
@@ -1116,6 +1116,471 @@ def run_registers(lanes):
     return scenario
 
 
+# RECOVERY RUN
+
+class RecoveryScenario(Scenario):
+    """A scenario whose steps also carry their expected outcome, worked out by hand.
+
+    The outcomes are checked against the model's result before the case file
+    is written, so a rule that the model lacks stops the generator.
+    """
+
+    def __init__(self, name, lanes):
+        super().__init__(name, lanes)
+        self.expectations = []
+
+    def expect_read(self, cycle, address, value, mask=0xFFFFFFFF):
+        cycle = self.read(cycle, address)
+        self.expectations.append(("read", len(self.ops) - 1, value, mask))
+        return cycle
+
+    def expect_write(self, cycle, address, data, response):
+        cycle = self.write(cycle, address, data)
+        self.expectations.append(("write", len(self.ops) - 1, response))
+        return cycle
+
+    def expect_writes_since(self, first, response=model.RESP_OKAY):
+        for index in range(first, len(self.ops)):
+            if self.ops[index].code == model.OP_WRITE:
+                self.expectations.append(("write", index, response))
+
+    def expect_stream(self, check):
+        self.expectations.append(("stream", check))
+
+    def unmet(self, result):
+        problems = []
+        for item in self.expectations:
+            if item[0] == "stream":
+                problems += item[1](result)
+                continue
+            op = self.ops[item[1]]
+            data, _, response = result.reads[item[1]]
+            address = op.misc & 0xFFF
+            if item[0] == "read":
+                value, mask = item[2], item[3]
+                if response != model.RESP_OKAY or (data & mask) != (value & mask):
+                    problems.append(f"read of {address:#05x} at cycle {op.cycle} gives {data:#x}, "
+                                    f"not {value:#x} (mask {mask:#x})")
+            elif response != item[2]:
+                problems.append(f"write to {address:#05x} at cycle {op.cycle} is answered {response}, not {item[2]}")
+        return problems
+
+
+def delivered_frames(rows):
+    """Each stretch of one client's rows between core resets, as {mfc: [members, first word, words]}."""
+    stretches = [{}]
+    for row in rows:
+        if row[0] == "reset":
+            stretches.append({})
+            continue
+        for lane, mfc, index, members in row[1]:
+            word = index * len(members) + members.index(lane)
+            record = stretches[-1].setdefault(mfc, [members, word, 0])
+            record[2] += 1
+    return stretches
+
+
+def expect_frames(scenario, group, stretch, members, whole, dropped=()):
+    """Frames `whole` of `group` delivered complete by `members`, frames `dropped` not at all."""
+    lanes = list(members)
+
+    def check(result):
+        stretches = delivered_frames(result.rows[group])
+        if stretch >= len(stretches):
+            return [f"client {group}: no rows after core reset {stretch}"]
+        frames = stretches[stretch]
+        problems = []
+        for mfc in whole:
+            record = frames.get(mfc & 0xFF)
+            if record is None or list(record[0]) != lanes or record[1] != 0 \
+                    or record[2] != model.PAYLOAD_WORDS * len(lanes):
+                problems.append(f"client {group} frame {mfc & 0xFF:#04x}: {record}, expected whole from {lanes}")
+        for mfc in dropped:
+            if (mfc & 0xFF) in frames:
+                problems.append(f"client {group} frame {mfc & 0xFF:#04x} delivered, expected dropped")
+        return problems
+
+    scenario.expect_stream(check)
+
+
+def expect_first_frame(scenario, group, stretch, mfc):
+    def check(result):
+        stretches = delivered_frames(result.rows[group])
+        frames = list(stretches[stretch]) if stretch < len(stretches) else []
+        if not frames or frames[0] != mfc & 0xFF:
+            return [f"client {group}: first frame after core reset {stretch} is "
+                    f"{frames[0] if frames else None}, expected {mfc & 0xFF:#04x}"]
+        return []
+
+    scenario.expect_stream(check)
+
+
+def overheads_of(scenario, mfc, until):
+    frames = timeline(scenario.ops, scenario.lanes, until)
+    return [frames[lane][mfc & 0xFF][0] for lane in range(scenario.lanes)]
+
+
+def word_cycle(scenario, lane, mfc, index, until):
+    return timeline(scenario.ops, scenario.lanes, until)[lane][mfc & 0xFF][1][index]
+
+
+def quiet_reads(scenario, cycle, reads):
+    """Expected reads, each placed where no overhead falls near it."""
+    for address, value, mask in reads:
+        cycle = quiet_cycle(scenario, max(cycle, scenario.axi_free))
+        cycle = scenario.expect_read(cycle, address, value, mask)
+    return cycle
+
+
+def lane_counter(lane, name):
+    return model.REG_LANE_COUNTERS + 16 * lane + 4 * ("crc", "field", "lost", "overflow").index(name)
+
+
+def recovery_layouts(lanes):
+    """Two maps that differ only in lanes 2 and 5, which trade groups 2 and 5."""
+    common = {1: [0, 1], 3: [4]}
+    if lanes > 6:
+        common[4] = list(range(lanes - 1, 5, -1))
+    return {**common, 2: [2, 3], 5: [5]}, {**common, 2: [5, 3], 5: [2]}
+
+
+def sof_in_payload_case(scenario, cycle, frame):
+    """lane_sof at payload positions of both groups, then one lost frame on each of three lanes."""
+    until = cycle + 342 * 14
+
+    # Early, mid-frame and on the last payload word, and around an overhead
+    marks = [(1, 0, 0), (1, 1, 100), (1, 2, 254), (4, 0, 0), (4, 1, 100), (4, 2, 254)]
+    marks += [(1, 3, index) for index in range(120, 124)]
+    marks += [(0, 3, 254), (1, 3, 254), (1, 4, 0), (4, 4, 0)]
+    for lane, offset, index in marks:
+        scenario.lane(word_cycle(scenario, lane, frame + offset, index, until), model.OP_SOF_IN_PAYLOAD, lane)
+
+    # Lost at the overhead: CRC on member 1, missing sof on the lone member, MFC on member 0
+    scenario.corrupt(cycle, 1, frame + 6, model.CORRUPT_CRC)
+    scenario.corrupt(cycle, 4, frame + 7, model.CORRUPT_NO_SOF)
+    scenario.corrupt(cycle, 0, frame + 8, model.CORRUPT_MFC)
+
+    # Counters untouched by the marks
+    reads = [(lane_counter(lane, name), 0, 0xFFFFFFFF) for lane in (0, 1, 4) for name in ("crc", "field", "lost")]
+    reads += [(address, 0, 0xFFFFFFFF) for address in (model.REG_SKEW_ERRORS, model.REG_RESYNCS,
+                                                        model.REG_MAP_ERRORS, model.REG_IRQ_STATUS)]
+    cycle = quiet_reads(scenario, max(overheads_of(scenario, frame + 4, until)) + 40, reads)
+    if cycle > min(overheads_of(scenario, frame + 6, until)):
+        raise model.ScenarioError(f"recovery: counter reads run into frame {frame + 6:#04x}")
+
+    counts = {(1, "crc"): 1, (1, "lost"): 1, (4, "field"): 1, (4, "lost"): 1, (0, "field"): 1, (0, "lost"): 1}
+    reads = [(lane_counter(lane, name), counts.get((lane, name), 0), 0xFFFFFFFF)
+             for lane in (0, 1, 4) for name in ("crc", "field", "lost")]
+    reads += [(model.REG_RESYNCS, 0, 0xFFFFFFFF), (model.REG_IRQ_STATUS, 0x03, 0xFFFFFFFF)]
+    cycle = quiet_reads(scenario, max(overheads_of(scenario, frame + 10, until)) + 40, reads)
+
+    frames = range(frame, frame + 10)
+    expect_frames(scenario, 1, 0, [0, 1], [mfc for mfc in frames if mfc not in (frame + 6, frame + 8)],
+                  [frame + 6, frame + 8])
+    expect_frames(scenario, 3, 0, [4], [mfc for mfc in frames if mfc != frame + 7], [frame + 7])
+    return scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+
+class ResizeSteps:
+    """Resizes between the two recovery layouts, with the checks after each one."""
+
+    def __init__(self, scenario, layouts):
+        self.scenario = scenario
+        self.layouts = layouts
+        self.active = layouts[0]
+        self.map_errors = 0
+        self.armed_at = 0
+
+    def until(self, cycle):
+        return cycle + 342 * 8
+
+    def entries(self, groups):
+        values = {lane: 0 for lane in range(self.scenario.lanes)}
+        for group, members in groups.items():
+            for member, lane in enumerate(members):
+                values[lane] = map_entry(group, member)
+        return values
+
+    def other(self):
+        return self.layouts[1] if self.active is self.layouts[0] else self.layouts[0]
+
+    def latest(self, mfc, cycle):
+        return max(overheads_of(self.scenario, mfc, self.until(cycle)))
+
+    def write_shadow(self, cycle, groups):
+        first = len(self.scenario.ops)
+        cycle = self.scenario.shadow_changes(cycle, groups)
+        self.scenario.expect_writes_since(first)
+        return cycle
+
+    def arm(self, cycle, shadow, lead):
+        """ARM with the shadow map written, ARMED read and a shadow write refused.
+
+        Returns the first target whose frame T - lead starts on every lane
+        after those accesses.
+        """
+        scenario = self.scenario
+        cycle = quiet_cycle(scenario, self.write_shadow(cycle, shadow), until=self.until(cycle))
+        arm = scenario.control(cycle, model.CONTROL_ARM)
+        self.armed_at = arm
+        after = scenario.expect_read(arm, model.REG_STATUS, 0x1, 0x3)
+        after = scenario.expect_write(after, model.REG_SHADOW_MAP, 0x771, model.RESP_SLVERR)
+        target = next_frame(scenario, 0, arm, self.until(arm)) + lead
+        while min(overheads_of(scenario, target - lead, self.until(arm))) < after + 2 * AXI_SPACING:
+            target += 1
+        return target & 0xFF
+
+    def request(self, lane, frame, target, group, member):
+        self.scenario.announce(self.armed_at, lane, frame, frame, target, group, member)
+
+    def after_error(self, cycle, shadow, counted=1):
+        """Nothing armed, no map changed, and the shadow map writable again."""
+        scenario = self.scenario
+        self.map_errors += counted
+        active = self.entries(self.active)
+        values = self.entries(shadow)
+        reads = [(model.REG_MAP_ERRORS, self.map_errors, 0xFFFFFFFF),
+                 (model.REG_IRQ_STATUS, 0x40 if counted else 0, 0xFFFFFFFF),
+                 (model.REG_STATUS, 0, 0x3),
+                 (model.REG_SHADOW_MAP, active[0], 0xFFFFFFFF)]
+        reads += [(model.REG_ACTIVE_MAP + 4 * lane, active[lane], 0xFFFFFFFF) for lane in (2, 5)]
+        reads += [(model.REG_SHADOW_MAP + 4 * lane, values[lane], 0xFFFFFFFF) for lane in (2, 5)]
+        cycle = quiet_reads(scenario, cycle, reads)
+        cycle = scenario.expect_write(cycle, model.REG_SHADOW_MAP + 8, 0x001, model.RESP_OKAY)
+        cycle = scenario.expect_read(cycle, model.REG_SHADOW_MAP + 8, 0x001)
+        scenario.shadow_entries[2] = 0x001
+        return scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+    def resize(self, cycle):
+        """A correct resize to the other layout, read while committed and after it completes."""
+        scenario = self.scenario
+        shadow = self.other()
+        new = self.entries(shadow)
+        target = self.arm(cycle, shadow, 1)
+        for lane in (2, 5):
+            self.request(lane, target - 1, target, (new[lane] >> 4) & 7, (new[lane] >> 8) & 7)
+            scenario.header(self.armed_at, lane, (new[lane] >> 4) & 7, (new[lane] >> 8) & 7, from_mfc=target)
+        committed = quiet_cycle(scenario, self.latest(target - 1, cycle) + 40, until=self.until(cycle))
+        scenario.expect_read(committed, model.REG_STATUS, 0x3 | (target << 8), 0xFF03)
+        done = quiet_cycle(scenario, self.latest(target, cycle) + 60, until=self.until(cycle))
+        reads = [(model.REG_STATUS, 0, 0x3), (model.REG_IRQ_STATUS, 0x80, 0xFFFFFFFF),
+                 (model.REG_MAP_ERRORS, self.map_errors, 0xFFFFFFFF)]
+        reads += [(model.REG_ACTIVE_MAP + 4 * lane, new[lane], 0xFFFFFFFF) for lane in (2, 5)]
+        cycle = quiet_reads(scenario, done, reads)
+        self.active = shadow
+        for group in (2, 5):
+            expect_frames(scenario, group, 0, shadow[group], [target, target + 1])
+        return scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+    def failed(self, cycle, requests):
+        """An armed resize cancelled by a resize error, then a correct one.
+
+        Each request is (lane, frame from T, target from T, group, member).
+        """
+        shadow = self.other()
+        target = self.arm(cycle, shadow, 2)
+        for lane, frame, offset, group, member in requests:
+            self.request(lane, target + frame, target + offset, group, member)
+        cycle = self.latest(target - 1, cycle) + 40
+        cycle = self.after_error(cycle, shadow)
+        return self.resize(cycle)
+
+
+def resize_exit_case(scenario, cycle):
+    """Each way out of an armed or refused resize, each followed by a correct resize."""
+    steps = ResizeSteps(scenario, recovery_layouts(scenario.lanes))
+
+    # Targets 40 and 41 from the two moving lanes in frame 39
+    cycle = steps.write_shadow(cycle, steps.other())
+    cycle = quiet_cycle(scenario, cycle, until=steps.until(cycle))
+    arm = scenario.control(cycle, model.CONTROL_ARM)
+    steps.armed_at = arm
+    after = scenario.expect_read(arm, model.REG_STATUS, 0x1, 0x3)
+    after = scenario.expect_write(after, model.REG_SHADOW_MAP, 0x771, model.RESP_SLVERR)
+    if min(overheads_of(scenario, 39, steps.until(arm))) < after + 2 * AXI_SPACING:
+        raise model.ScenarioError(f"recovery: ARM at {arm} comes after frame 39 starts")
+    steps.request(2, 39, 40, 5, 0)
+    steps.request(5, 39, 41, 2, 0)
+    cycle = steps.after_error(steps.latest(39, arm) + 40, steps.other())
+    cycle = steps.resize(cycle)
+
+    # A lane that does not move requests, after a good request of a moving lane
+    cycle = steps.failed(cycle, [(5, -2, 0, 5, 0), (3, -1, 0, 2, 1)])
+
+    # The group, then the member, of a request differ from the shadow entry
+    cycle = steps.failed(cycle, [(5, -2, 0, 2, 0), (2, -1, 0, 4, 0)])
+    cycle = steps.failed(cycle, [(2, -2, 0, 2, 0), (5, -1, 0, 5, 1)])
+
+    # ARM refused because group 5 would have no member
+    refused = {group: list(members) for group, members in steps.active.items()}
+    refused[2] = refused[2] + refused.pop(5)
+    cycle = steps.write_shadow(cycle, refused)
+    cycle = scenario.control(cycle, model.CONTROL_ARM)
+    cycle = steps.after_error(cycle + 40, refused)
+    cycle = steps.resize(cycle)
+
+    # DISARM while lane 5 has not announced
+    shadow = steps.other()
+    target = steps.arm(cycle, shadow, 3)
+    new = steps.entries(shadow)
+    steps.request(2, target - 3, target, (new[2] >> 4) & 7, (new[2] >> 8) & 7)
+    disarm = quiet_cycle(scenario, steps.latest(target - 3, cycle) + 40, until=steps.until(cycle))
+    if disarm + 2 * AXI_SPACING > min(overheads_of(scenario, target - 1, steps.until(cycle))):
+        raise model.ScenarioError(f"recovery: DISARM at {disarm} is too late for target {target:#04x}")
+    cycle = scenario.control(disarm, model.CONTROL_DISARM)
+    cycle = steps.after_error(cycle, shadow, counted=0)
+    return steps.resize(cycle)
+
+
+def recovery_regroups(lanes):
+    """Maps applied after the two core resets, each with lane 3 in a group of three."""
+    first = {6: [3, 0, 5], 2: [1, 4]}
+    second = {5: [0, 3, 5], 1: [4, 1]}
+    if lanes == 6:
+        first[7] = [2]
+        second[1].append(2)
+    else:
+        first[0] = list(range(lanes - 1, 5, -1)) + [2]
+        second[3] = [2] + list(range(6, lanes))
+    return first, second
+
+
+def next_frames(frames, lanes, cycle):
+    """MFC of each lane's first overhead after `cycle`."""
+    return {lane: min((record[0], mfc) for mfc, record in frames[lane].items()
+                      if record[0] is not None and record[0] > cycle)[1] for lane in lanes}
+
+
+def core_reset_case(scenario, cycle, regroup, stretch, laggard=None, hunting=None, frames_checked=5):
+    """Core reset in mid-traffic, then the lanes mapped again by APPLY alone.
+
+    Without `laggard`, APPLY falls where the members of every group are in
+    one frame. With it, APPLY falls after the other members of its group have
+    started a frame that `laggard` has not, so the group drops the laggard's
+    frame and starts one later. The group of lane `hunting` sends nothing from
+    before the reset until after APPLY, so its members are still hunting when
+    they are mapped.
+    """
+    lanes = scenario.lanes
+    until = cycle + 342 * 24
+    reset = quiet_cycle(scenario, max(cycle, scenario.axi_free + 40), until=until)
+    scenario.ops.append(Op(reset, model.OP_CORE_RESET, arg=6))
+    scenario.axi_free = reset + 40
+    scenario.shadow_entries = {}
+    scenario.headers(reset, regroup)
+    silent = []
+    if hunting is not None:
+        silent = [members for members in regroup.values() if hunting in members][0]
+        for lane in silent:
+            scenario.lane(reset - 20, model.OP_PATTERN, lane, 0)
+
+    # Reset values
+    reads = [(model.REG_STATUS, 0, 0xFF03), (model.REG_MAP_ERRORS, 0, 0xFFFFFFFF),
+             (model.REG_RESYNCS, 0, 0xFFFFFFFF), (model.REG_IRQ_STATUS, 0, 0xFFFFFFFF),
+             (lane_counter(1, "lost"), 0, 0xFFFFFFFF)]
+    reads += [(model.REG_ACTIVE_MAP + 4 * lane, 0, 0xFFFFFFFF) for lane in (0, 3)]
+    cycle = quiet_reads(scenario, reset + 40, reads)
+
+    first = len(scenario.ops)
+    cycle = scenario.shadow(cycle, regroup)
+    scenario.expect_writes_since(first)
+    if silent:
+        cycle = quiet_reads(scenario, cycle, [(model.REG_STATUS, 0, sum(1 << (16 + lane) for lane in silent))])
+
+    # APPLY placement
+    frames = timeline(scenario.ops, lanes, until)
+    apply = cycle + QUIET
+    while True:
+        starts = {group: next_frames(frames, members, apply) for group, members in regroup.items()
+                  if hunting not in members}
+        split = {group for group, mfcs in starts.items() if len(set(mfcs.values())) > 1}
+        wanted = set() if laggard is None else {group for group, members in regroup.items() if laggard in members}
+        if not overhead_near(frames, apply - QUIET, apply + QUIET) and split == wanted:
+            if laggard is None or all(model.ahead(mfc, starts[group][laggard]) or lane == laggard
+                                      for group in wanted for lane, mfc in starts[group].items()):
+                break
+        apply += 4
+    scenario.control(apply, model.CONTROL_APPLY)
+    held = apply + 2 * QUIET - (reset - 20)
+    held += -held % 4
+    for lane in silent:
+        scenario.lane(reset - 20 + held, model.OP_PATTERN, lane, scenario.patterns[lane])
+    if silent:
+        group = [group for group, members in regroup.items() if hunting in members][0]
+        starts[group] = next_frames(timeline(scenario.ops, lanes, until), silent, apply)
+
+    # The laggard waits inside its dropped frame until the others start the
+    # next one, then they wait for it, so no deskew storage fills
+    if laggard is not None:
+        group = wanted.pop()
+        others = [lane for lane in range(lanes) if lane != laggard]
+        dropped = starts[group][laggard]
+        late = overhead_cycle(scenario, laggard, dropped, until)
+        next_early = max(overhead_cycle(scenario, lane, dropped + 1, until) for lane in others)
+        scenario.pause(late + 8, next_early + 8, [laggard])
+        next_late = overhead_cycle(scenario, laggard, dropped + 1, until)
+        scenario.pause(next_early + 8, next_late + 8, others)
+
+    entries = {lane: 0 for lane in range(lanes)}
+    for group, members in regroup.items():
+        for member, lane in enumerate(members):
+            entries[lane] = map_entry(group, member)
+    reads = [(model.REG_RESYNCS, len(regroup), 0xFFFFFFFF), (model.REG_MAP_ERRORS, 0, 0xFFFFFFFF),
+             (model.REG_IRQ_STATUS, 0x20, 0xFFFFFFFF)]
+    reads += [(model.REG_ACTIVE_MAP + 4 * lane, entries[lane], 0xFFFFFFFF) for lane in range(lanes)]
+    end = quiet_reads(scenario, apply + 2 * QUIET, reads)
+
+    # Each group starts at the latest of its members' next frames
+    for group, members in regroup.items():
+        start = None
+        for mfc in starts[group].values():
+            if start is None or model.ahead(mfc, start):
+                start = mfc
+        expect_first_frame(scenario, group, stretch, start)
+        expect_frames(scenario, group, stretch, members, range(start, start + frames_checked))
+        end = max(end, max(overheads_of(scenario, start + frames_checked + 1, until)) + 100)
+    return end, silent, held if silent else 0
+
+
+def drain_and_count(scenario, cycle, groups, held_lanes, held):
+    """All lanes idle while the rows drain, and ROWS read, so a later core reset hides no missing row.
+
+    The lanes that were not held back after the reset then wait as long, which
+    brings every lane back to its former position. A pause of a multiple of
+    four cycles takes the same words from any lane.
+    """
+    begin = quiet_cycle(scenario, max(cycle, scenario.axi_free), until=cycle + 342 * 4)
+    cycle = begin + 30
+    for group in groups:
+        cycle = scenario.read(cycle, model.REG_ROWS + 4 * group)
+    scenario.pause(begin, cycle + 32 - (cycle - begin) % 4)
+    cycle += 32 - (cycle - begin) % 4
+    if held:
+        scenario.pause(cycle, cycle + held, [lane for lane in range(scenario.lanes) if lane not in held_lanes])
+    return cycle + held
+
+
+def run_recovery(lanes):
+    scenario = RecoveryScenario("recovery", lanes)
+    layouts = recovery_layouts(lanes)
+    cycle = base_setup(scenario, layouts[0])
+    start = 24
+    for lane in range(lanes):
+        scenario.pattern(cycle, lane, THREE_IN_FOUR[lane % 4])
+        scenario.start(cycle + 2 * lane, lane, start)
+    cycle = sof_in_payload_case(scenario, cycle, start + 1)
+    cycle = resize_exit_case(scenario, cycle)
+
+    # Lane 3 falls 96 words behind the others before the core resets
+    scenario.pause(cycle, cycle + LEAD_PAUSE, [3])
+    regroups = recovery_regroups(lanes)
+    cycle, held_lanes, held = core_reset_case(scenario, cycle + LEAD_PAUSE + 700, regroups[0], 1, hunting=2)
+    cycle = drain_and_count(scenario, cycle, regroups[0], held_lanes, held)
+    cycle, _, _ = core_reset_case(scenario, cycle + 400, regroups[1], 2, laggard=3)
+    scenario.stop_and_finish(cycle)
+    return scenario
+
+
 BUILDERS = {name: globals()["run_" + name] for name in RUNS}
 
 
@@ -1151,6 +1616,9 @@ def build(name, lanes):
         problems.append(f"{overflows} overflows and {results[0].counters['skew']} skew errors")
     if problems:
         raise model.ScenarioError(f"{name} at {lanes} lanes depends on timing: " + "; ".join(problems[:5]))
+    unmet = scenario.unmet(results[0]) if hasattr(scenario, "unmet") else []
+    if unmet:
+        raise model.ScenarioError(f"{name} at {lanes} lanes misses an expected outcome: " + "; ".join(unmet[:5]))
     return scenario, results[0]
 
 
