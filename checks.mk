@@ -84,7 +84,7 @@ bench-reset-case:
 	patch -s -d $(RESET_CASE_DIR) -p1 < tests/cases/reset_port/late_flag.patch
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GLANES=6 --top-module zephyr_sgm_lanes_tb \
 	  -Mdir $(RESET_CASE_DIR)/obj $(patsubst rtl/%,$(RESET_CASE_DIR)/rtl/%,$(BENCH_FILES)) > $(RESET_CASE_DIR)/build.log 2>&1
-	$(call refused,$(RESET_CASE_DIR)/obj/Vzephyr_sgm_lanes_tb +test=reset_port +period_ns=0.909 \
+	$(call refused,$(RESET_CASE_DIR)/obj/Vzephyr_sgm_lanes_tb +test=core_reset +period_ns=0.909 \
 	  | awk '{print} /^BENCH FAIL/ {failed = 1} END {exit failed}',while the core is in reset)
 
 own-checks: bench-reset-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case

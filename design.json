@@ -67,8 +67,8 @@
       "+test=registers",
       "+test=latency",
       "+test=workload",
-      "+test=reset_port",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=recovery"
     ]
   },
   "spec": "doc/interface.rst",
