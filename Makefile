@@ -81,9 +81,25 @@ model-test:
 early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
+# HAND-OFF VIEWS
+# Abstract, timing models, parasitics, netlist, constraints and GDS of the
+# routed block in LAYOUT_DIR, written to build/views.
+views: $(VIEWS_DIR)/manifest.txt
+
+# WHOLE CHAIN
+# From a clean checkout to the sign-off verdict. Each step is a make call of its
+# own, so the views start only once the layout has reached GDS.
+signoff:
+	$(MAKE) kit
+	$(MAKE) synth
+	$(MAKE) layout-finish
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) \
+		--out $(BUILD)/signoff/full
+
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through placement with its own checks, equivalence
 # of the placed netlist and the early sign-off on it.
 ci: function model-test layout-place layout-check layout-check-case own-checks equivalence-layout early
 
-.PHONY: all kit bench function bench-lanes model-test early ci
+.PHONY: all kit bench function bench-lanes model-test early views signoff ci
