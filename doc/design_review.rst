@@ -230,3 +230,69 @@ Budgets
      - Run ``workload``. SLVT share script (``make vt-share``: 3.5% in
        ``flow-v3``) and IR drop in the first full sign-off. Hold at FF
        needed about 16,500 HB delay cells in ``flow-v3``.
+
+Second review
+-------------
+
+A second reading of the plan raised five more cases. Two held and were
+fixed. The other three are settled by the interface note as it stood, and
+the bench run ``recovery`` shows each of them on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Early lanes x and y hold a backlog in one deskew macro because a late
+       member held them back, and a resize takes the late member out of the
+       group. After the backlog drains, the lanes stay on the macro path
+       for up to two frames, because a macro round trip (six cycles) outlasts
+       the forming of the next row (five or six cycles at three words in
+       four). Rows then take 19 to 21 cycles against the limit of 17.
+     - high
+     - A lane counts as empty once the read of its last stored row has left
+       the macro inputs. The lane front forms no row in that cycle, and the
+       read buffer takes that row and the first forwarded word together.
+       The read buffers grow by about 5,200 cells at six lanes.
+     - Bench run ``backlog`` at 6, 7 and 8 lanes: worst 11 cycles after the
+       fix, 21 before, over 300 measured rows.
+   * - R5
+     - The core reset flag was set from the distributed reset, so the AXI
+       front end saw it only after the core registers had cleared, and
+       READY, from a register still high at that edge, let a request be
+       accepted while the register file was in reset (at edges E+2 and E+4
+       with the reset edge on an ``axi_clk`` edge, E+3 between them).
+     - high
+     - The front end reads the pin stage of the reset pipeline, and the
+       pipeline gained a stage, so the core clears three edges after the
+       reset edge and READY is already low at every edge from then on. The
+       lane inputs gained the matching stage, which raises the latency from
+       12 to 13 cycles against 17.
+     - A monitor in every bench run fails on any AW, W or AR handshake while
+       the core is in reset. Run ``core_reset`` drives requests back to back
+       around 96 core resets of 1, 2, 3 and 6 cycles at both ``axi_clk``
+       phases. ``make bench-reset-case`` shows the monitor refusing the old
+       front end.
+
+The three cases that did not hold:
+
+- A frame found bad part-way cannot be dropped (R2). A frame is lost only at
+  its overhead position, and a ``lane_sof`` at a payload position is taken
+  as payload, so no frame is ever dropped after its words have left. Run
+  ``recovery`` drives ``lane_sof`` on payload words of a member and of a
+  one-member group, and loses frames at the overhead by CRC, missing
+  ``lane_sof`` and MFC.
+- A failed resize locks the shadow map (R3). Every resize error cancels an
+  armed resize that has not committed, a refused ``ARM`` arms nothing, and
+  ``DISARM`` cancels a resize whose moving lane never announces. Run
+  ``recovery`` tries each way out and then a correct resize.
+- No mechanism maps the lanes after a core reset (R4). ``APPLY`` maps them
+  with no request in any overhead. The interface note now states when
+  ``APPLY`` takes effect and where each member starts. Run ``recovery``
+  maps the lanes by ``APPLY`` after two core resets, with members in step,
+  a member still hunting and a member 96 words behind.

@@ -272,7 +272,9 @@ Latency
 With a client's queue empty and no other client on the bus, the row that
 holds a group's latest member word is on the bus at most 17 ``clk`` cycles
 after that word is at the lane port. The latest member word is the last of
-the words in the row to reach its lane port.
+the words in the row to reach its lane port. After a resize that leaves the
+group's members with stored words, the limit applies once those words have
+drained, and the members then return to it under continuous traffic.
 
 AXI4-Lite port
 --------------
@@ -365,8 +367,9 @@ All registers are 32 bits. Fields not listed read zero.
      - ``STATUS``
      - RO
      - 0
-     - 0 ``ARMED``, 1 ``COMMITTED``, 15:8 committed target MFC, 23:16
-       lanes in lock (bit ``16+n`` for lane ``n``).
+     - 0 ``ARMED``, 1 ``COMMITTED``, 15:8 committed target MFC (valid
+       only while ``COMMITTED`` is set), 23:16 lanes in lock (bit ``16+n``
+       for lane ``n``).
    * - 0x010
      - ``IRQ_STATUS``
      - W1C
@@ -451,7 +454,13 @@ member indices of its enabled lanes are exactly 0 to ``M-1``.
 
 - ``APPLY`` copies the shadow map into the active map at once. Every group
   whose set of members (lane and index) changes is resynchronized. It is
-  refused when the shadow map is not valid or a resize is armed.
+  refused when the shadow map is not valid or a resize is armed. It takes
+  effect for every lane in the same cycle, at most ten ``clk`` cycles after
+  its write is accepted. An overhead that reaches its lane port before then
+  is checked against the old map. ``APPLY`` is also how software maps the
+  lanes after a core reset, with no resize request in any overhead: each
+  group then starts with the first frame that all its members have, and a
+  member still hunting starts with the frame it locks on.
 - ``ARM`` arms a resize from the active map to the shadow map. It is refused
   when the shadow map is not valid, when it equals the active map, when a
   group that has members in the active map has none in the shadow map

@@ -376,6 +376,13 @@ The path through the macro takes 14 cycles at full rate before pair
 arbitration, and 17 or more for a lane below full rate, so it cannot meet
 the limit, and forwarding is mandatory for a lane without backlog.
 
+A lane that had a backlog returns to forwarding once the read of its last
+stored row has left the macro inputs. The lane front forms no row in that
+cycle, and the read buffer takes that row and the first forwarded word in
+the same cycle, the word behind the row. Waiting for the read data as well
+would keep the lane on the macro path: a macro round trip takes six cycles,
+and at three words in four the next row forms in five or six.
+
 Scan chains
 ^^^^^^^^^^^
 
