@@ -2,7 +2,7 @@
 
 # The signed-off top keeps the design's own LANES; another LANES needs the sweep top
 BENCH_TOP ?= $(if $(filter 6,$(LANES)),zephyr_sgm_tb,zephyr_sgm_lanes_tb)
-BENCH_RUNS := groups errors skew resize contention core_reset axi_reset registers latency workload
+BENCH_RUNS := groups errors skew resize contention core_reset axi_reset registers latency workload backlog recovery
 BENCH_PERIOD_NS := 0.909
 SIM_DIR ?= $(BUILD)/sim/lanes$(LANES)
 SIM_THREADS ?= 4
