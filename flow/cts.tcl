@@ -100,7 +100,7 @@ set cts_hold_margin 5
 # and sign-off found its flop and clock-gate loads over the limit. Design
 # limits are therefore repaired with it free.
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

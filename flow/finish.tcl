@@ -17,20 +17,25 @@ check_macros
 check_wiring
 detailed_route -check_only -output_drc $layout_dir/6_final_drc.rpt
 
+# SAVE
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $layout_dir/6_final.odb
+write_def $layout_dir/6_final.def
+write_verilog -remove_cells [concat [list $kit_tap_cell] [fill_masters]] $layout_dir/6_final.v
+
 # TIMING ON EXTRACTED WIRES
 # The extraction rules are the platform's own, the same that sign-off
-# starts from.
+# starts from. The ECO stage reads the SPEF.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/6_final.spef
 report_slack_by_corner "extracted"
 clock_report $layout_dir/6_final_clock.rpt
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $layout_dir/6_final_paths.rpt
+set scan_enable_port [get_ports scan_en]
+unset_case_analysis $scan_enable_port
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/6_final_limits.rpt
+set_case_analysis 0 $scan_enable_port
 report_design_area
-
-# SAVE
-write_db $layout_dir/6_final.odb
-write_def $layout_dir/6_final.def
-write_def $layout_dir/final.def
-write_verilog -remove_cells [concat [list $kit_tap_cell] [fill_masters]] $layout_dir/6_final.v

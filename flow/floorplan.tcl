@@ -66,32 +66,47 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # DESKEW MACROS
 # One column east of the lane channel, pins (left edge) facing the lane fronts.
+# The first and last macros sit at the ends of the column and the others are
+# spread evenly between them, which puts the middle pair beside its own lanes.
+# Where the pairs do not fit in one column with their gaps, the southern half
+# moves one channel east.
 set macro_width 33.25
 set macro_height 46.8
 set deskew_macros [find_macros deskew]
+set deskew_count [llength $deskew_macros]
 set deskew_x [snap [expr {$core_left + $lane_channel_width}] $column_step]
-set column_height [expr {$core_top - $core_bottom}]
-set south_pair_x $deskew_x
-if {$column_height < 4 * $macro_height + $deskew_pair_gap} {
-  set south_pair_x [snap [expr {$deskew_x + $lane_channel_width}] $column_step]
-}
 set north_top [expr {floor($core_top / $row_step) * $row_step}]
 set south_bottom [expr {ceil($core_bottom / $row_step) * $row_step}]
-foreach inst $deskew_macros slot {0 1 2 3} {
-  if {$inst eq ""} continue
-  if {$slot < 2} {
+set column_height [expr {$north_top - $south_bottom}]
+set south_pair_x $deskew_x
+set column_count $deskew_count
+if {$deskew_count * $macro_height + ($deskew_count - 1) * $deskew_pair_gap > $column_height} {
+  set south_pair_x [snap [expr {$deskew_x + $lane_channel_width}] $column_step]
+  set column_count [expr {($deskew_count + 1) / 2}]
+}
+set deskew_pitch [expr {$macro_height + $deskew_pair_gap}]
+if {$column_count == $deskew_count && $column_count > 1} {
+  set deskew_pitch [expr {($column_height - $macro_height) / ($column_count - 1)}]
+}
+set slot 0
+foreach inst $deskew_macros {
+  if {$slot < $column_count} {
     set x $deskew_x
-    set y [expr {$north_top - ($slot + 1) * $macro_height}]
+    set y [snap [expr {$north_top - $macro_height - $slot * $deskew_pitch}] 0.048]
   } else {
     set x $south_pair_x
-    set y [expr {$south_bottom + (3 - $slot) * $macro_height}]
+    set y [expr {$south_bottom + ($deskew_count - 1 - $slot) * ($macro_height + $deskew_pair_gap)}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  incr slot
 }
 set deskew_right [expr {max($deskew_x, $south_pair_x) + $macro_width}]
 
 # DISTRIBUTION MACROS
-# Two abutted columns under the notch, pins facing each other across the channel.
+# Two columns under the notch, pins facing each other across the channel.
+# Stacked macros keep a gap, because the first pin (rd_out[0]) lies 48 nm
+# above the bottom edge and its wire could not keep its spacing to an abutted
+# macro below.
 set dist_macros [find_macros dist]
 set east_x [expr {floor(($core_right - $macro_width) / $column_step) * $column_step}]
 set west_x [expr {floor(($east_x - $dist_channel_width - $macro_width) / $column_step) * $column_step}]
@@ -99,9 +114,12 @@ set dist_top [expr {floor($core_notch_y / $row_step) * $row_step}]
 if {$west_x < $deskew_right + 2 * ($macro_halo + $pin_strip_width)} {
   error "the distribution macros do not fit east of the deskew column"
 }
+if {$dist_top - 2 * $macro_height - $dist_stack_gap < $south_bottom} {
+  error "the distribution columns do not fit under the notch"
+}
 foreach inst $dist_macros slot {0 1 2 3} {
   if {$inst eq ""} continue
-  set y [expr {$dist_top - (1 + $slot / 2) * $macro_height}]
+  set y [expr {$dist_top - (1 + $slot / 2) * $macro_height - ($slot / 2) * $dist_stack_gap}]
   if {$slot % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation MY
   } else {

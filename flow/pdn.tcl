@@ -28,7 +28,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRIDS
-# Each macro's M4 rails are reached from M5 and M6 straps of its own, tied to the core grid's M7.
+# Each macro's M4 rails are reached from M5, M6 and M7 straps of its own, tied
+# to the core grid's M8. Static drop analysis put most of the loss on the
+# core M7 straps between an M8 strap and the macro, so the macro grids carry
+# M7 at twice the core density.
 set macro_m5 [dict get $strap_m5 width]
 set macro_halo_box [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name deskew_macros -macro -instances [macro_patterns deskew] \
@@ -39,7 +42,10 @@ add_pdn_stripe -grid deskew_macros -layer M6 -width [dict get $strap_m6 width] -
   -pitch [dict get $strap_m6 pitch] -offset 1.08
 add_pdn_connect -grid deskew_macros -layers {M4 M5}
 add_pdn_connect -grid deskew_macros -layers {M5 M6}
+add_pdn_stripe -grid deskew_macros -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
+  -pitch $macro_m7_pitch -offset 2.7
 add_pdn_connect -grid deskew_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid deskew_macros -layers {M7 M8}
 
 define_pdn_grid -name dist_macros -macro -instances [macro_patterns dist] \
   -halo $macro_halo_box -voltage_domains CORE
@@ -49,7 +55,10 @@ add_pdn_stripe -grid dist_macros -layer M6 -width [dict get $strap_m6 width] -sp
   -pitch $dist_macro_m6_pitch -offset 1.08
 add_pdn_connect -grid dist_macros -layers {M4 M5}
 add_pdn_connect -grid dist_macros -layers {M5 M6}
+add_pdn_stripe -grid dist_macros -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
+  -pitch $macro_m7_pitch -offset 2.7
 add_pdn_connect -grid dist_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid dist_macros -layers {M7 M8}
 
 pdngen
 

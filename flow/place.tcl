@@ -15,9 +15,25 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 check_unconstrained $layout_dir/3_place_unconstrained.rpt
 
+# PORT BUFFERS
+# Every input and output port gets a buffer of its own. The port buffering
+# skips scan_en, which case analysis holds constant, so its buffer is
+# inserted by name.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set scan_enable_port [get_ports scan_en]
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell $port_buffer_cell -net [$scan_enable_net getName] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_tree
+
 # DESIGN REPAIR
+# Case analysis holds scan_en at 0 and hides the slew of its tree, which
+# reaches every scan flop and clock gate, so design limits are repaired with
+# it free and the case is set again for timing repair.
 estimate_parasitics -placement
+unset_case_analysis $scan_enable_port
 repair_design
+set_case_analysis 0 $scan_enable_port
 report_worst_slack -max -digits 1
 
 # TIMING REPAIR
@@ -66,7 +82,7 @@ proc report_density {label box} {
   puts [format "density %s: %.1f%% of %.0f um2 of rows" $label [expr {100.0 * $cell_area / max(1.0, $row_area)}] [expr {$row_area / [to_dbu 1] / [to_dbu 1]}]]
 }
 set macro_width 33.25
-set dist_bottom [expr {$dist_top - 2 * 46.8}]
+set dist_bottom [expr {$dist_top - 2 * 46.8 - $dist_stack_gap}]
 report_density "distribution channel" [list [expr {$west_x + $macro_width}] $dist_bottom $east_x $dist_top]
 report_density "packers" [list $deskew_right 0 $west_x $notch_y]
 

@@ -7,6 +7,7 @@ set core_margin 2.16            ;# eight rows, so rows and M4 tracks share the d
 set lane_channel_width 50
 set deskew_pair_gap 14
 set dist_channel_width 50
+set dist_stack_gap 8.64         ;# between stacked distribution macros, halo on both sides and 16 rows
 set macro_halo 2.16             ;# rows cut on every side of a macro
 set pin_strip_width 6.48        ;# partial blockage along each macro pin edge, kept for hold buffers
 set pin_strip_density 50
@@ -20,11 +21,12 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
 set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 10.8}
-set strap_m8 {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
-set strap_m9 {width 1.6 spacing 1.0 pitch 43.2 offset 21.6}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
 set deskew_macro_m5_pitch 4.32
 set dist_macro_m5_pitch 2.16    ;# densest grid, four macros draw about 28 mA there
 set dist_macro_m6_pitch 4.32
+set macro_m7_pitch 10.8         ;# over every macro, twice the core density
 set cut_pitch_m6_m7 {0.34 0.08} ;# default V6 arrays break the deck's via spacing
 set cut_pitch_m8_m9 0.114
 

@@ -270,6 +270,13 @@ def check_macros(report, design, settings, sizes):
     report.check(len(deskew) >= 3 and len(dist) == 4, f"found {len(deskew)} deskew and {len(dist)} distribution macros")
     for name, orient, box in deskew + dist:
         report.check(round(box[1] * 1000) % 48 == 0, f"macro {name} is off the M4 tracks")
+    # Pin wires need the halo's room on each side, so no two macros may abut.
+    halo = float(settings["macro_halo"])
+    boxes = deskew + dist
+    for index, (name, _, box) in enumerate(boxes):
+        for other, _, other_box in boxes[index + 1:]:
+            grown = (box[0] - 2 * halo + 0.001, box[1] - 2 * halo + 0.001, box[2] + 2 * halo - 0.001, box[3] + 2 * halo - 0.001)
+            report.check(not overlaps(grown, other_box), f"macros {name} and {other} stand closer than two halos")
     for name, orient, box in deskew:
         report.check(orient in ("N", "FS"), f"deskew macro {name} ({orient}) does not face west")
         report.check(box[0] >= float(settings["lane_channel_width"]), f"deskew macro {name} leaves no lane channel")
@@ -277,7 +284,7 @@ def check_macros(report, design, settings, sizes):
     if len(columns) == 1:
         boxes = sorted(box for _, _, box in deskew)
         gaps = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
-        report.check(max(gaps, default=0) >= float(settings["deskew_pair_gap"]), "deskew pairs are not split")
+        report.check(min(gaps, default=0) >= float(settings["deskew_pair_gap"]), "deskew pairs are not split")
     else:
         report.check(len(columns) == 2 and abs(columns[1] - columns[0] - float(settings["lane_channel_width"])) < 1.0,
                      "the south deskew pair is not one channel east")
@@ -294,10 +301,11 @@ def check_macros(report, design, settings, sizes):
         channel = min(box[0] for _, _, box in east) - max(box[2] for _, _, box in west)
         report.note(f"distribution channel {channel:.2f} um")
         report.check(channel >= float(settings["dist_channel_width"]) - 0.5, f"distribution channel is {channel:.2f} um")
+        gap = float(settings["dist_stack_gap"])
         for column in (west, east):
             boxes = sorted(box[1:4:2] for _, _, box in column)
-            report.check(all(abs(upper[0] - lower[1]) < 0.001 for lower, upper in zip(boxes, boxes[1:])),
-                         "distribution macros are not abutted")
+            report.check(all(abs(upper[0] - lower[1] - gap) < 0.001 for lower, upper in zip(boxes, boxes[1:])),
+                         f"stacked distribution macros are not {gap:.2f} um apart")
 
 
 def driver(design, net):

@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 100440 ) ( 96336 100440 ) ( 96336 55080 ) ( 160704 55080 ) ( 160704 0 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 2896 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 60480 N DO 2896 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_lane_array.g_pair\[0\].u_deskew_port.u_sram.u_macro fakeram7_64x256 + FIXED ( 52272 2160 ) FN ;
+    - u_lane_array.g_pair\[1\].u_deskew_port.u_sram.u_macro fakeram7_64x256 + FIXED ( 52272 48960 ) N ;
     - u_dist_store.g_bank\[0\].g_half\[0\].u_sram.u_macro fakeram7_64x256 + FIXED ( 100224 4320 ) N ;
     - u_dist_store.g_bank\[0\].g_half\[1\].u_sram.u_macro fakeram7_64x256 + FIXED ( 125064 4320 ) N ;
     - u_regfile.stray_q SDFHx1_ASAP7_75t_R + PLACED ( 120000 80000 ) N ;

@@ -6,5 +6,6 @@ set core_margin 2.16
 set lane_channel_width 50
 set deskew_pair_gap 14
 set dist_channel_width 50
+set dist_stack_gap 8.64
 set macro_halo 2.16
 set scan_chains 16
