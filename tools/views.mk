@@ -11,7 +11,7 @@ VIEWS_MODES := func
 
 # The layout files are hashed, never made prerequisites, so that make does not
 # try to rebuild a layout folder that the views only read.
-VIEWS_LAYOUT = $(addprefix $(LAYOUT_DIR)/,6_final.odb final.def final.gds geometry.tcl)
+VIEWS_LAYOUT = $(addprefix $(LAYOUT_DIR)/,7_eco.odb final.def final.gds geometry.tcl)
 $(eval $(call content_stamp,views,flow/views.tcl $(VIEWS_MODES:%=constraints/%.sdc) $(VIEWS_LAYOUT),$(LAYOUT_DIR) $(VIEWS_THREADS)))
 
 VIEWS_ENVIRONMENT = KIT_TCL=$(LAYOUT_KIT) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
