@@ -92,7 +92,7 @@ views: $(VIEWS_DIR)/manifest.txt
 signoff:
 	$(MAKE) kit
 	$(MAKE) synth
-	$(MAKE) layout-finish
+	$(MAKE) layout-eco
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) \
 		--out $(BUILD)/signoff/full

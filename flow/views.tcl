@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 switch $::env(VIEWS_STEP) {
   abstract {
-    read_db $layout_dir/6_final.odb
+    read_db $layout_dir/7_eco.odb
     source $layout_dir/geometry.tcl
 
     # ABSTRACT
@@ -87,7 +87,7 @@ switch $::env(VIEWS_STEP) {
     foreach library [concat [set kit_libs_$corner] $kit_macro_libs] {
       read_liberty $library
     }
-    read_db $layout_dir/6_final.odb
+    read_db $layout_dir/7_eco.odb
     read_spef $views_dir/${top}_$corner.spef
 
     set ::clock_tree_built 1
