@@ -63,6 +63,18 @@ stage-margins:
 stage-margins-case:
 	$(call refused,python3 scripts/stage_margins.py --dir tests/cases/margins --require place$(,)cts,FAIL$(,) hold)
 
+# WIRE RC CORRELATION
+rc-correlation: $(RC_DIR)/extracted.tsv $(KIT_DIR)/kit.tcl
+	$(call rc_estimate,$(RC_LAYER_RC),$(RC_DIR)/estimated.tsv)
+	python3 scripts/rc_correlation.py $(RC_DIR)/extracted.tsv $(RC_DIR)/estimated.tsv --paths $(RC_PATHS)
+
+# The platform's layer RC with every resistance a tenth of its value.
+rc-correlation-case: $(RC_DIR)/extracted.tsv
+	$(call rc_estimate,tests/cases/rc/layer_rc.tcl,$(RC_DIR)/estimated_case.tsv)
+	$(call refused,python3 scripts/rc_correlation.py $(RC_DIR)/extracted.tsv $(RC_DIR)/estimated_case.tsv,FAIL: mean error)
+
+.PHONY: rc-correlation rc-correlation-case
+
 own-checks: scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
 
 .PHONY: scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks
