@@ -25,7 +25,7 @@ FORCE:
 
 # KIT
 
-$(eval $(call content_stamp,kit,scripts/kit_setup.py,))
+$(eval $(call content_stamp,kit,scripts/kit_setup.py scripts/layer_rc.json,))
 
 kit: $(KIT_DIR)/kit.tcl
 
@@ -100,6 +100,6 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through placement with its own checks, equivalence
 # of the placed netlist and the early sign-off on it.
-ci: function model-test layout-place layout-check layout-check-case own-checks equivalence-layout early
+ci: function model-test layout-eco layout-check layout-check-case own-checks equivalence-layout early
 
 .PHONY: all kit bench function bench-lanes model-test early views signoff ci

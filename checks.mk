@@ -7,8 +7,8 @@ CHECKS_MODELS := tb/models/fakeram7_64x256.sv
 SCAN_NETLIST ?= $(BUILD)/layout/3_place.v
 SCAN_REPORT ?= $(BUILD)/layout/scan_chains.rpt
 RESET_NETLIST ?= $(BUILD)/synth/$(TOP).v
-VT_DESIGN ?= $(BUILD)/layout/3_place.v
-MARGIN_STAGES ?= place
+VT_DESIGN ?= $(LAYOUT_DIR)/7_eco.v
+MARGIN_STAGES ?= place,cts,grt,route,final
 , := ,
 
 # Runs a case command that must exit 1 with the given message in its output.
@@ -63,8 +63,20 @@ stage-margins:
 stage-margins-case:
 	$(call refused,python3 scripts/stage_margins.py --dir tests/cases/margins --require place$(,)cts,FAIL$(,) hold)
 
+# WIRE RC CORRELATION
+rc-correlation: $(RC_DIR)/extracted.tsv $(KIT_DIR)/kit.tcl
+	$(call rc_estimate,$(RC_LAYER_RC),$(RC_DIR)/estimated.tsv)
+	python3 scripts/rc_correlation.py $(RC_DIR)/extracted.tsv $(RC_DIR)/estimated.tsv --paths $(RC_PATHS)
+
+# The platform's layer RC with every resistance a tenth of its value.
+rc-correlation-case: $(RC_DIR)/extracted.tsv
+	$(call rc_estimate,tests/cases/rc/layer_rc.tcl,$(RC_DIR)/estimated_case.tsv)
+	$(call refused,python3 scripts/rc_correlation.py $(RC_DIR)/extracted.tsv $(RC_DIR)/estimated_case.tsv,FAIL: mean error)
+
+.PHONY: rc-correlation rc-correlation-case
+
 # CLOCK TREE
-CLOCK_REPORT ?= $(LAYOUT_DIR)/6_final_clock.rpt
+CLOCK_REPORT ?= $(LAYOUT_DIR)/7_eco_clock.rpt
 
 clock-check:
 	python3 scripts/clock_check.py $(CLOCK_REPORT)
