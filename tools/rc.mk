@@ -17,8 +17,8 @@ $(RC_DIR)/extracted.spef: $(RC_LAYOUT)/final.def scripts/rc_correlation.tcl $(LA
 		openroad -no_splash -no_init -threads 1 -exit scripts/rc_correlation.tcl > $(RC_DIR)/extract.log 2>&1 \
 		|| { tail -20 $(RC_DIR)/extract.log; exit 1; }
 
-$(RC_DIR)/extracted.tsv: $(RC_DIR)/extracted.spef $(RC_LAYOUT)/6_final.odb $(LAYOUT_SDC)
-	RC_STEP=extracted RC_FINAL_DB=$(RC_LAYOUT)/6_final.odb RC_PATHS=$(RC_PATHS) \
+$(RC_DIR)/extracted.tsv: $(RC_DIR)/extracted.spef $(RC_LAYOUT)/7_eco.odb $(LAYOUT_SDC)
+	RC_STEP=extracted RC_FINAL_DB=$(RC_LAYOUT)/7_eco.odb RC_PATHS=$(RC_PATHS) \
 		$(RC_LAYPNR) -log $(RC_DIR)/extracted.log scripts/rc_correlation.tcl > /dev/null \
 		|| { tail -20 $(RC_DIR)/extracted.log; exit 1; }
 
