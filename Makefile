@@ -98,8 +98,9 @@ signoff:
 		--out $(BUILD)/signoff/full
 
 # CONTINUOUS INTEGRATION
-# Function checks, the flow through placement with its own checks, equivalence
-# of the placed netlist and the early sign-off on it.
+# Function checks, the flow to the routed and ECO'd layout with the own
+# checks on it, equivalence of the placed netlist and the early sign-off on
+# the placed DEF.
 ci: function model-test layout-eco layout-check layout-check-case own-checks equivalence-layout early
 
 .PHONY: all kit bench function bench-lanes model-test early views signoff ci

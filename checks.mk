@@ -99,6 +99,6 @@ bench-reset-case:
 	$(call refused,$(RESET_CASE_DIR)/obj/Vzephyr_sgm_lanes_tb +test=core_reset +period_ns=0.909 \
 	  | awk '{print} /^BENCH FAIL/ {failed = 1} END {exit failed}',while the core is in reset)
 
-own-checks: bench-reset-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
+own-checks: bench-reset-case clock-check clock-check-case rc-correlation rc-correlation-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case
 
 .PHONY: bench-reset-case clock-check clock-check-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case stage-margins stage-margins-case own-checks
