@@ -32,6 +32,7 @@ LEAD_PAUSE = 128                       # 96 words of lead
 LEAD_HOLD = 320
 BACKLOG_LAG = 107                      # 80 words at three in four
 BACKLOG_MARGIN = 128
+LOSS_PAUSE = 24                        # lane idle before the overhead of a lost frame
 
 # Map steps on lanes 0 to 5, each APPLY changing some groups and leaving others
 APPLY_SEQUENCE = (
@@ -639,8 +640,30 @@ def run_errors(lanes):
         second = overhead_cycle(scenario, lane, pair[0][0], until) + 20
         scenario.corrupt(second, lane, pair[1][0], pair[1][1])
     end = overhead_cycle(scenario, 0, (base + 2 * lanes) & 0xFF, until) + 200
+    end = lone_member_losses(scenario, end)
     scenario.stop_and_finish(end)
     return scenario
+
+
+def lone_member_losses(scenario, cycle):
+    """Each lane alone in a group, for every group ID, loses one frame whose overhead comes after a pause.
+
+    The group has finished the frame before and waits at the frame start with
+    no head from its member, so only the lost record can tell it to drop the frame.
+    """
+    lanes = scenario.lanes
+    for shift in range(model.GROUPS):
+        groups = {(lane + shift) % model.GROUPS: [lane] for lane in range(lanes)}
+        resume = scenario.reconfigure(cycle, groups)
+        until = resume + 1600
+        cycle = resume
+        for lane in range(lanes):
+            frame = (next_frame(scenario, lane, resume, until) + 1) & 0xFF
+            overhead = overhead_cycle(scenario, lane, frame, until)
+            scenario.corrupt(resume, lane, frame, model.CORRUPT_CRC)
+            scenario.pause(overhead, overhead + LOSS_PAUSE, [lane])
+            cycle = max(cycle, overhead_cycle(scenario, lane, (frame + 1) & 0xFF, until) + 40)
+    return cycle
 
 
 def tune_lag(scenario, early, late, begin, length_range, target, until):
@@ -1047,6 +1070,37 @@ def empty_group_sweep(scenario, cycle):
     return cycle
 
 
+def member_table_sweep(scenario, cycle):
+    """All lanes in one group at every rotation of their member indices, for every group ID.
+
+    Each map is applied twice, and the second APPLY changes no member, so
+    RESYNCS must stay where the first one left it.
+    """
+    lanes = scenario.lanes
+    for group in range(model.GROUPS):
+        for rotation in range(lanes):
+            entries = {lane: map_entry(group, (lane + rotation) % lanes) for lane in range(lanes)}
+            cycle = scenario.shadow_entries_with_reads(cycle, entries, [model.REG_RESYNCS])
+            cycle = scenario.control(cycle, model.CONTROL_APPLY)
+            cycle = scenario.write_read(cycle, model.REG_CONTROL, model.CONTROL_APPLY, model.REG_RESYNCS)
+    return cycle
+
+
+def member_gap_sweep(scenario, cycle):
+    """Each lane alone at a member index that no valid map reaches at this lane count, in every group.
+
+    APPLY must refuse every one of them.
+    """
+    lanes = scenario.lanes
+    for lane in range(lanes):
+        for group in range(model.GROUPS):
+            for member in range(lanes, 8):
+                entries = {lane: map_entry(group, member)}
+                cycle = scenario.shadow_entries_with_reads(cycle, entries, [model.REG_MAP_ERRORS])
+                cycle = scenario.control(cycle, model.CONTROL_APPLY)
+    return scenario.read_chain(cycle, [model.REG_MAP_ERRORS, model.REG_ACTIVE_MAP + 4 * (lanes - 1)])
+
+
 def run_registers(lanes):
     scenario = Scenario("registers", lanes)
     cycle = 20
@@ -1173,6 +1227,9 @@ def run_registers(lanes):
     cycle = scenario.procedure(end + 120, PROC_ROWS_AFTER_CLEAR, 0, length=60)
     cycle = scenario.read(cycle, model.REG_IRQ_STATUS)
     cycle = scenario.read(cycle, model.REG_STATUS)
+    # Member tables with the traffic stopped: unchanged maps applied again, members above the lane count
+    cycle = member_table_sweep(scenario, cycle)
+    cycle = member_gap_sweep(scenario, cycle)
     # ROWS[0] depends on when the clear took effect, so the procedure above covers it
     cycle = scenario.register_sweep(cycle, enable=0x3C, skip=(model.REG_ROWS,))
     scenario.ops.append(Op(cycle + 40, model.OP_FINISH))

@@ -72,3 +72,82 @@ that only a resize reads, a hold bit in lane 5's gearbox, the clock pin of
 one read-buffer entry's gate, a packer's check for a member that starts a
 new frame in mid-frame, and one aligner's member-ready flag. The miss stands
 in ``signoff/pending`` with its figure.
+
+Rounds after the reset and forwarding changes
+---------------------------------------------
+
+The third core-reset stage, the AXI flag from the reset pin stage and the
+return from the deskew macro path to forwarding changed the RTL, and the
+core_reset, backlog and recovery runs changed or came in. The draw follows
+each expression's text, so it came out as before, and ``mutants-5`` on
+fef576f gave the same six survivors in all modules (24 of 30, one more
+proved equivalent) and two in control logic (18 of 20).
+
+Three of them change behaviour that the interface note defines, and we
+added stimulus for them. The runs' earlier phases are unchanged.
+
+- ``u_coord.members_change``, ``act_map_member`` of lane 4 compared with 7
+  instead of 5 for group 5. With all six lanes in group 5 and lane 4 at
+  member 5, an APPLY of an unchanged map resynchronizes the group. The
+  registers run now applies every rotation of the member indices of a full
+  group, for every group ID, twice, and reads ``RESYNCS`` after each pair.
+- ``u_coord.shd_present``, ``shd_map_group`` of lane 3 compared with 2
+  instead of 3 for member 6. A shadow map with lane 3 alone at group 3,
+  member 6 then looks valid and APPLY takes it. The registers run now
+  writes each lane alone at every member index from ``LANES`` to 7 in every
+  group and expects APPLY to be refused each time (``MAP_ERRORS``).
+- ``head_ready[3]`` of group 3's aligner stuck at 1. The group starts a
+  frame before lane 3 has a head, and when lane 3's next item is a lost
+  record the packer takes it as a word. The errors run now puts each lane
+  alone in a group, through all eight group IDs, and loses one frame whose
+  overhead follows a 24-cycle pause of that lane.
+
+The other five need no new test or are out of reach of a short one:
+
+- The clock pin of lane 4's read-buffer entry 11 gate, inverted. The entry
+  then loads half a cycle early with the same data. An entry is never read
+  in the cycle in which it is written, so no port changes.
+- A hold bit of lane 5's gearbox slot 3 (bit 38). It shows only when the
+  gearbox holds four words while the row cannot leave, which happens when
+  the last macro read and the fourth word meet and the read buffer has no
+  free entry in the next cycle. We have not built a stimulus that lands on
+  this alignment.
+- ``round_nonzero`` stuck at 0 in group 2's mid-frame check. A member's
+  item stream never breaks inside a frame unless the lane is flushed while
+  its group reads it, and no run flushes a lane from another group in
+  mid-frame.
+- ``bank_take[0]`` in the distribution store's bank mask and
+  ``respond_count`` in the register file's response select (control draw).
+  Both are above the bar and were not chased.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Lines, branches
+   * - ``mutants-5``
+     - fef576f
+     - 24 of 30
+     - 18 of 20
+     - 99.8%, 99.5%
+   * - ``mutants-6``, member table sweeps in registers, lone-member losses
+       in errors
+     - fef576f with the new stimulus
+     - 27 of 30
+     - 18 of 20
+     - 99.8%, 99.5%
+
+The registers run grew from 27,546 to 41,542 cycles and the errors run from
+9,500 to 18,721 at six lanes. All twelve runs pass at 6, 7 and 8 lanes.
+
+.. code-block:: text
+
+   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   fail pending/all: nothing fails under the pending row zephyr_sgm:mutants:all: remove the row
+
+Both bars are met, so the mutation check's pending row no longer applies
+and must come out of ``signoff/pending``.
