@@ -386,8 +386,8 @@ and at three words in four the next row forms in five or six.
 Scan chains
 ^^^^^^^^^^^
 
-Every flip-flop is a scan flop. At six lanes the design holds 29,812 flops,
-so 16 chains of 1,863 or 1,864 flops, balanced within one flop. The 109
+Every flip-flop is a scan flop. At six lanes the design holds 30,209 flops,
+so 16 chains of 1,888 or 1,889 flops, balanced within one flop. The 109
 ``axi_clk`` flops stand at the end of one chain behind a lockup latch. The
 kit's scan flop has only an inverted output, so a chain inverts at each flop,
 and the shift test accounts for it.
@@ -449,13 +449,18 @@ Placement of the blocks follows the data flow from west to east:
 - A 50 um channel along the west edge holds the lane fronts and the deskew
   ports' registers in lane order.
 - The deskew macros stand in one column east of that channel with their pins
-  facing west, one beside each lane pair, split with at least 14 um between
-  the pairs. Their registered read data crosses east to the read buffers.
+  facing west, one beside each lane pair. The first and last sit at the ends
+  of the column and the middle one halfway between, so at six lanes the
+  pairs are 38.9 um apart (at least 14 um). Their registered read data
+  crosses east to the read buffers.
 - The read buffers and group packers fill the lower leg between the two
   macro groups, so the rotation loop closes locally.
 - The four distribution macros stand under the notch in two columns of two,
-  abutted, facing each other across a 50 um channel that holds the macro
-  registers and the output register. The west column is mirrored so its
+  8.64 um apart in each column (a halo on each side and 16 rows), facing
+  each other across a 50 um channel that holds the macro registers and the
+  output register. Abutted macros left the router five violations at the
+  pin edges where they touched, so no two macros stand closer than two
+  halos. The west column is mirrored so its
   pins face east. The intake registers stay west of the west column, beside
   the packers.
 - Every macro keeps a 2.16 um halo and a 6.48 um strip along its pin edge at
@@ -465,11 +470,16 @@ Placement of the blocks follows the data flow from west to east:
 Power grid
 ^^^^^^^^^^
 
-M1 and M2 carry the rails. Straps run on M5 and M6 at a 10.8 um pitch, on
-M7 at 21.6 um, and on M8 and M9 at 43.2 um, with the block's supply pins on
-M9. M8 and M9 carry power only. The macros connect at their M4 pins from
-M5, at a 2.16 um pitch over the distribution macros, where four macros draw
-about 28 mA in under 9,000 um2, and 4.32 um over the deskew macros. The via
+M1 and M2 carry the rails. Straps run on M5 and M6 at a 10.8 um pitch, and
+on M7, M8 and M9 at 21.6 um, with the block's supply pins on M9. M8 and M9
+carry power only. The macros connect at their M4 pins from M5, at a 2.16 um
+pitch over the distribution macros, where four macros draw about 28 mA in
+under 9,000 um2, and 4.32 um over the deskew macros. Each macro also has M7
+straps of its own at 10.8 um, tied to M8. The first grid, with M8 and M9 at
+43.2 um and no macro M7, dropped 5.6% on VDD and 6.6% on VSS. The drop sat
+in the metal above the macros rather than in the vias: in a drop estimate,
+making M7 nearly lossless halved it, and the vias changed it by 0.1% or
+less. The via
 arrays between M6 and M7 and between M8 and M9 use wider cut pitches,
 because the default arrays break the via spacing rules. The static IR drop
 limit is 2.5% of the supply per rail with 5 mW a macro. The block is the
@@ -584,10 +594,16 @@ timing across a hierarchy applies, and it carries the whole IR drop limit.
 RTL freeze
 ----------
 
-The RTL is frozen at LANES = 6 as of commit 4ccd0b2, after the first full
-flow to GDS (runs/full_flow.rst). Later RTL changes need a reason from a
-report, a review or a failing test. The outline that 47% starting
-utilization gives on the frozen netlist is:
+The RTL was first frozen at LANES = 6 as of commit 4ccd0b2, after the first
+full flow to GDS (runs/full_flow.rst). Two cases of the second review then
+failed on the bench and changed the RTL (runs/second_review.rst): a third
+core reset stage with a matching lane input stage, and the return of a lane
+from the deskew macro path to forwarding. The freeze now stands at commit
+fd34af7, the last of those changes. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The outline that 47% starting utilization gives on the frozen netlist
+(106,117 cells, run ``flow-v6``) is:
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +611,15 @@ utilization gives on the frozen netlist is:
    * - Quantity
      - Value
    * - Die, bounding rectangle
-     - 356.40 x 222.48 um
+     - 360.288 x 224.640 um
    * - Notch (northeast, left to the neighbour)
-     - 142.56 x 99.36 um, from x = 213.84 um and y = 123.12 um
+     - 144.288 x 101.520 um, from x = 216.000 um and y = 123.120 um
    * - Die area (L shape)
-     - 65,127 um2
+     - 66,287 um2
    * - Core area (L shape, 2.16 um margin)
-     - 62,645 um2
+     - 63,779 um2
    * - Starting utilization
-     - 46.97%
+     - 47.18%
+
+The first freeze's outline was 356.40 x 222.48 um with a 142.56 x 99.36 um
+notch (65,127 um2); the two fixes added about 5,600 cells.
