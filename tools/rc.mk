@@ -11,7 +11,7 @@ RC_LAYER_RC ?= $(KIT_DIR)/layer_rc.tcl
 RC_LAYPNR = KIT_TCL=$(LAYOUT_KIT) LAYOUT_DIR=$(RC_DIR) SDC=$(LAYOUT_SDC) THREADS=$(RC_THREADS) RC_OUT=$(RC_DIR) \
 	laypnr -no_splash -threads $(RC_THREADS) -exit
 
-$(RC_DIR)/extracted.spef: $(RC_LAYOUT)/final.def scripts/rc_correlation.tcl $(LAYOUT_KIT)
+$(RC_DIR)/extracted.spef: $(RC_LAYOUT)/7_eco.odb scripts/rc_correlation.tcl $(LAYOUT_KIT)
 	@mkdir -p $(RC_DIR)
 	RC_STEP=extract KIT_TCL=$(LAYOUT_KIT) RC_DEF=$(RC_LAYOUT)/final.def RC_OUT=$(RC_DIR) \
 		openroad -no_splash -no_init -threads 1 -exit scripts/rc_correlation.tcl > $(RC_DIR)/extract.log 2>&1 \
