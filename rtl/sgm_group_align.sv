@@ -180,7 +180,9 @@ module sgm_group_align #(
   logic resync;
 
   assign resync        = group_resync || pack_abort || |((ev_overflow | ev_lock_lost) & (act_in_group | tab_member));
-  assign flush_request = resync ? (act_in_group | shd_in_group | tab_member) : '0;
+  // Lanes that join the group only in the shadow map are left alone. Until
+  // frame T their stored words still belong to their old group.
+  assign flush_request = resync ? (act_in_group | tab_member) : '0;
   assign pack_clear    = resync;
 
   assign pack_start = !resync && state == ALIGN && !settle && table_ok && |tab_member && !(|head_ahead)
