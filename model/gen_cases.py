@@ -33,6 +33,7 @@ LEAD_HOLD = 320
 BACKLOG_LAG = 107                      # 80 words at three in four
 BACKLOG_MARGIN = 128
 LOSS_PAUSE = 24                        # lane idle before the overhead of a lost frame
+SHADOW_LEAD = 64                       # 48 words at three in four
 
 # Map steps on lanes 0 to 5, each APPLY changing some groups and leaving others
 APPLY_SEQUENCE = (
@@ -1680,6 +1681,57 @@ def drain_and_count(scenario, cycle, groups, held_lanes, held):
     return cycle + held
 
 
+def resync_during_resize_case(scenario, cycle, layout):
+    """Lane 5 moves from group 5 to group 1 while group 1 resynchronizes on a loss of lock.
+
+    Lanes 0 and 3 run behind lane 5, so lane 5 holds words of group 5 when
+    lane 4 of group 1 loses lock in frame T-2, after the commit. Group 5 must
+    still receive every word of lane 5 up to frame T-1.
+    """
+    old_group, new_group, moving, lost = 5, 1, 5, 4
+    until = cycle + 342 * 12
+    stayers = [lane for lane in layout[old_group] if lane != moving]
+    shadow = {group: list(members) for group, members in layout.items()}
+    shadow[old_group] = stayers
+    shadow[new_group] = layout[new_group] + [moving]
+    member = len(layout[new_group])
+
+    # Lane 5 leads the rest of its group by 48 words
+    begin = quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until)
+    scenario.pause(begin, begin + SHADOW_LEAD, stayers)
+
+    # ARM, then requests in frames T-4 to T-1
+    first = len(scenario.ops)
+    cycle = scenario.shadow_changes(begin + SHADOW_LEAD, shadow)
+    scenario.expect_writes_since(first)
+    arm = scenario.control(quiet_cycle(scenario, cycle, until=until), model.CONTROL_ARM)
+    after = scenario.expect_read(arm, model.REG_STATUS, 0x1, 0x3)
+    target = (next_frame(scenario, moving, after + 2 * AXI_SPACING, until) + 4) & 0xFF
+    scenario.announce(arm, moving, target - 4, target - 1, target, new_group, member)
+    scenario.header(arm, moving, new_group, member, from_mfc=target)
+
+    # Lane 4 loses frames T-3 and T-2 and so loses lock at the overhead of T-2
+    scenario.corrupt(arm, lost, target - 3, model.CORRUPT_CRC, count=2)
+    loss = overhead_cycle(scenario, lost, (target - 2) & 0xFF, until)
+    if not overhead_cycle(scenario, moving, (target - 3) & 0xFF, until) < loss \
+            < overhead_cycle(scenario, moving, (target - 1) & 0xFF, until):
+        raise model.ScenarioError(f"recovery: loss of lock at {loss} is not inside frame {target - 2:#04x}")
+
+    committed = quiet_cycle(scenario, loss + 40, until=until)
+    scenario.expect_read(committed, model.REG_STATUS, 0x3 | (target << 8), 0xFF03)
+    done = quiet_cycle(scenario, max(overheads_of(scenario, target + 1, until)) + 60, until=until)
+    resyncs = len(layout) + 1
+    reads = [(model.REG_STATUS, 0, 0x3), (model.REG_IRQ_STATUS, 0xA4, 0xA4),
+             (model.REG_RESYNCS, resyncs, 0xFFFFFFFF), (lane_counter(lost, "lost"), 2, 0xFFFFFFFF),
+             (model.REG_ACTIVE_MAP + 4 * moving, map_entry(new_group, member), 0xFFFFFFFF)]
+    cycle = quiet_reads(scenario, done, reads)
+
+    expect_frames(scenario, old_group, 2, layout[old_group], range(target - 4, target))
+    expect_frames(scenario, old_group, 2, stayers, [target, target + 1])
+    expect_frames(scenario, new_group, 2, shadow[new_group], [target, target + 1], [target - 3, target - 2])
+    return max(cycle, max(overheads_of(scenario, target + 3, until)) + 100)
+
+
 def run_recovery(lanes):
     scenario = RecoveryScenario("recovery", lanes)
     layouts = recovery_layouts(lanes)
@@ -1697,6 +1749,7 @@ def run_recovery(lanes):
     cycle, held_lanes, held = core_reset_case(scenario, cycle + LEAD_PAUSE + 700, regroups[0], 1, hunting=2)
     cycle = drain_and_count(scenario, cycle, regroups[0], held_lanes, held)
     cycle, _, _ = core_reset_case(scenario, cycle + 400, regroups[1], 2, laggard=3)
+    cycle = resync_during_resize_case(scenario, cycle, regroups[1])
     scenario.stop_and_finish(cycle)
     return scenario
 
