@@ -235,7 +235,7 @@ Second review
 -------------
 
 A second reading of the plan raised five more cases. Two held and were
-fixed. The other three are settled by the interface note as it stood, and
+fixed, and a sixth (R6) came up while answering the mutation check. The other three are settled by the interface note as it stood, and
 the bench run ``recovery`` shows each of them on the design.
 
 .. list-table::
@@ -278,6 +278,23 @@ the bench run ``recovery`` shows each of them on the design.
        around 96 core resets of 1, 2, 3 and 6 cycles at both ``axi_clk``
        phases. ``make bench-reset-case`` shows the monitor refusing the old
        front end.
+
+   * - R6
+     - Found while answering a surviving mutant, not by the review. A
+       resynchronization flushed every lane that the group's shadow map
+       gives it. During a resize that moves lane x from group a to group b,
+       a loss of lock of another member of b before frame T discarded the
+       words that x had stored for a, so a lost the rest of that frame and
+       the next, and x then overflowed.
+     - high
+     - The aligner flushes only its active members and the members of the
+       frame it reads. ``APPLY`` still flushes the old and the new members,
+       because the member table holds the old map in the cycle of the
+       resynchronization.
+     - Run ``recovery``: lane 5 moves from client 5 to client 1 while it
+       leads its group by 48 words, and lane 4 of client 1 loses lock in
+       frame T-2 after the commit. Before the fix client 5 missed 114 rows
+       at six lanes.
 
 The three cases that did not hold:
 

@@ -234,7 +234,9 @@ Resynchronization
 
 A group is resynchronized after an overflow or a loss of lock of one of its
 members, and after ``APPLY`` changes its members. All its members' stored
-words are discarded, its partly filled row is discarded, and each member
+words are discarded (its members under the map of the frame it is reading,
+which during a resize is the active map until the group starts frame
+``T``), its partly filled row is discarded, and each member
 discards its payload words until its next overhead position. The group then
 aligns again on the first frame that all its members have, dropping earlier
 frames of the members that are ahead. Each resynchronization is counted in
