@@ -1,6 +1,10 @@
 include = "signoff/zephyr_sgm.limits.toml"
 design = "design.json"
 
+# The timing audit walks every one of the 1,056 ports and took over an hour
+# at SS in the second whole run, so every time-out is six times the default.
+patience = 6
+
 # axi_clk is clk divided by two outside the block, with its rising edges on
 # rising edges of clk, so the two are timed together.
 related_clocks = [["axi_clk", "clk"]]
