@@ -135,7 +135,12 @@ The other five need no new test or are out of reach of a short one:
      - 99.8%, 99.5%
    * - ``mutants-6``, member table sweeps in registers, lone-member losses
        in errors
-     - fef576f with the new stimulus
+     - 9495100
+     - 27 of 30
+     - 18 of 20
+     - 99.8%, 99.5%
+   * - ``mutants-7``, after the shadow-map flush fix (R6 in the review)
+     - 2979695
      - 27 of 30
      - 18 of 20
      - 99.8%, 99.5%
