@@ -57,12 +57,10 @@ switch $::env(VIEWS_STEP) {
     read_def $layout_dir/final.def
 
     # The technology LEF gives the cuts no resistance. Sign-off sets the kit's
-    # via values before it extracts, so the same values are set here.
-    set stream [open $kit_layer_rc]
-    set layer_rc [read $stream]
-    close $stream
-    foreach {-> via kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $layer_rc] {
-      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
+    # via values before it extracts, so the same values are set here. The
+    # fitted layer RC holds effective via values for the estimates only.
+    foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $via] setResistance $ohms
     }
 
     # EXTRACTION

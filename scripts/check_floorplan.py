@@ -331,7 +331,7 @@ def trace_back(design, connections, net):
         if instance == "PIN":
             return found
         master = design.components[instance]["master"]
-        if master.startswith(("BUF", "INV", "HB")):
+        if master.startswith(("BUF", "INV", "HB", "CKINV")):
             net = net_of(connections, instance, "A")
             seen += 1
             continue
