@@ -185,7 +185,10 @@ Budgets
      - Placement with fixed macros reports channel density and global-route
        overflow (``make layout-place``, recorded in ``runs/``). Run
        ``place-l6``: 48.7% cell density in the 50 um channel, global route
-       without overflow after its extra iterations.
+       without overflow after its extra iterations. Run ``flow-v8``: the
+       channel is 50.13 um (floorplan check), global route leaves 10 gcell
+       edges over the adjusted capacity with free tracks on all of them,
+       and detailed routing ends with no violation.
    * - B3
      - The north lane strip beside the deskew column is about 77% full while
        the south channel is at 32%.
@@ -195,7 +198,10 @@ Budgets
        short.
      - Placement density report (``make layout-place``). Run ``place-l6``:
        the deskew macros stand in one column beside the 50 um west channel
-       with no step east needed. The floorplan check passes.
+       with no step east needed. The floorplan check passes. Since
+       ``flow-v4`` the three macros are spread down the column, 38.9 um
+       apart, because abutted macros left router violations at their pin
+       edges (``runs/layout_closure.rst``).
    * - B4
      - The rotation loop closes through read buffers 145 to 310 um away, so
        the take signal misses the r update by 39 ps at SS, and registering it
@@ -207,7 +213,8 @@ Budgets
        layout-place``). Run ``workload`` includes a group catching up at one
        word a cycle. Runs ``place-l6`` and ``flow-v3``: setup +82.6 ps after
        placement and +66.3 ps extracted at SS, with no loop path among the
-       worst.
+       worst. Run ``flow-v8``: +107.2 ps after placement and +59.1 ps
+       extracted at SS.
    * - B5
      - The cell ceiling of 100,000 lets 150,000 synthesized cells pass
        against about 50,000 planned.

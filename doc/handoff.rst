@@ -2,11 +2,11 @@ Zephyr-SGM hand-off views
 =========================
 
 The chip takes Zephyr-SGM as a hard macro. The block is flat on ASAP7 and
-runs at 1.1 GHz. Its bounding box is 356.40 x 222.48 um, and the northeast
-corner from x = 213.84 um and y = 123.12 um (142.56 x 99.36 um) belongs to the
-neighbouring block. We write every view from the final routed database of the
-layout, so the views, the GDS and the sign-off run all describe the same
-layout.
+runs at 1.1 GHz. Its bounding box is 360.288 x 224.640 um, and the northeast
+corner from x = 216.000 um and y = 123.120 um (144.288 x 101.520 um) belongs
+to the neighbouring block. We write every view from the database of the last
+layout stage, the ECO pass after routing (``7_eco``), so the views, the GDS
+and the sign-off run all describe the same layout.
 
 Views
 -----
@@ -60,8 +60,10 @@ The steps are:
   decap cells stay, because the top's LVS sees them.
 - Parasitics are extracted from the final DEF with the platform's OpenRCX
   rules and the kit's via resistances, as the sign-off command extracts them.
-  On the flow-v3 layout our SPEF is identical to sign-off's, apart from the
+  On the flow-v8 layout our SPEF is identical to sign-off's, apart from the
   date line. The rules hold one model, so the three SPEF files are the same.
+  The fitted layer RC of the flow's estimates is not used here, because its
+  via values are effective ones.
 - Each timing model is written in a session of its own with only that
   corner's libraries and that corner's SPEF loaded. With several corners in
   one session the fast model would take the slow clock-to-output.
@@ -70,9 +72,11 @@ The steps are:
   driving cell into every arc. The writer we use gave the same file with
   them. Port delays and loads are set aside by the model writer.
 
-On the flow-v3 layout, on a loaded machine, the abstract took 2 s, the
-extraction 121 to 192 s on one thread and each model 17 to 28 s on four
-threads. The whole target took four to five minutes with a peak of 1.5 GB.
+On the flow-v8 layout, with a whole sign-off run on the same machine, the
+abstract took 3 s, the extraction 209 s on one thread and each model 22 to
+24 s on four threads. The whole target took about five minutes. Reading the
+SPEF peaked at about 1.0 GB in each model session. The peak of the whole
+target was not recorded.
 
 Corners
 -------
@@ -118,7 +122,7 @@ Pins and outline
    * - ``s_axi_*``, ``irq``, ``rst_n``, ``axi_rst_n``, ``scan_*``
      - south, east of the deskew macros
      - M5, M7
-   * - ``clk`` (x = 178.43 um), ``axi_clk`` (x = 180.16 um)
+   * - ``clk`` (x = 180.16 um), ``axi_clk`` (x = 181.88 um)
      - south, middle of the lower leg
      - M5
 
@@ -135,17 +139,21 @@ ASAP7 has no antenna rules, so the abstract carries no antenna data.
 Supply straps
 -------------
 
-VDD and VSS each have eight vertical M9 straps, 1.6 um wide at a 43.2 um
+VDD and VSS each have sixteen vertical M9 straps, 1.6 um wide at a 21.6 um
 pitch, and each strap is a pin. The VDD straps are centred at
-x = 26.36 + 43.2k um (k = 0 to 7), and each VSS strap lies 2.6 um west of its
-VDD strap. The five western pairs run from y = 2.15 to 220.33 um. The three
+x = 15.56 + 21.6k um (k = 0 to 15), and each VSS strap lies 2.6 um west of its
+VDD strap. The ten western pairs run from y = 2.15 to 222.49 um. The six
 eastern pairs stop at y = 122.12 um under the notch.
 
-The top must connect to these straps where they are, because M9 is blocked
+Inside the block, the M5 and M6 straps are at a 10.8 um pitch and the M7 and
+M8 straps at 21.6 um, like M9. Each SRAM macro has its own M7 straps at
+10.8 um.
+
+The top must connect to the M9 straps where they are, because M9 is blocked
 between them. The block carries the whole static drop limit of 2.5% of the
-supply per rail. The first whole sign-off run measured 5.6% on VDD and 6.6%
-on VSS at the distribution macros (``signoff/pending``), so every strap
-should be fed.
+supply per rail. An earlier layout with this grid (flow-v4) measured 1.63% on
+VDD and 1.57% on VSS. The figure for the final layout comes from the whole
+sign-off run (see the README).
 
 Clocks and timing at the top
 ----------------------------
@@ -155,16 +163,16 @@ the block, rising edges together) are timed together as synchronous clocks.
 The models hold the block's own clock trees, so the top must time the block
 with propagated clocks. With ideal clocks OpenSTA takes the block's insertion
 delay out of its arcs. At SS the clock-to-output of ``client_valid`` then
-reads 166 ps instead of 519 ps.
+reads 224 ps instead of 574 ps.
 
 The block was closed against port budgets that count from the mean clock
 arrival at its registers (``doc/plan.rst``, Clocks and resets). Its inputs
 reach registers through few cells, while its clock arrives about 250 to
-350 ps late at SS. The models therefore show negative setup and a hold of
-120 to 210 ps at the input pins. The top's clock tree must reach the block's
-clock pins earlier than its own registers that talk to the block, by about
-the block's insertion delay (see Figures), or the top must pad those inputs
-for hold.
+350 ps late at SS. The models therefore show setup times near or below zero
+and a hold of 120 to 216 ps at the input pins. The top's clock tree must
+reach the block's clock pins earlier than its own registers that talk to the
+block, by about the block's insertion delay (see Figures), or the top must
+pad those inputs for hold.
 
 Note the following when the models are used:
 
@@ -191,10 +199,12 @@ Note the following when the models are used:
 Figures
 -------
 
-The figures below come from the views of the flow-v3 layout, read back in
+The figures below come from the views of the flow-v8 layout, read back in
 OpenSTA in a wrapper with propagated clocks, no slew at the block's pins,
 and 10 fF on ``client_*`` and 5 fF on the other outputs. Setup and hold are
-measured from the clock edge at the block's pin.
+measured from the clock edge at the block's pin. At every output the FF
+clock-to-output is below the SS one, and at every input the FF hold is below
+the SS hold.
 
 .. list-table::
    :header-rows: 1
@@ -204,66 +214,72 @@ measured from the clock edge at the block's pin.
      - TT
      - FF
    * - ``clk`` insertion, first to last sink
-     - 247 to 353
-     - 184 to 277
-     - 149 to 236
+     - 252 to 350
+     - 194 to 270
+     - 161 to 226
    * - ``axi_clk`` insertion
-     - 271 to 284
-     - 199 to 208
-     - 157 to 164
+     - 285 to 298
+     - 209 to 218
+     - 165 to 172
    * - ``lane_data[0]`` setup, hold
-     - -61.5, 168.1
-     - -72.5, 139.6
-     - -74.0, 126.8
+     - -85.5, 188.7
+     - -86.3, 151.6
+     - -82.1, 133.4
    * - ``lane_valid[0]`` setup, hold
-     - -83.1, 191.1
-     - -81.0, 158.1
-     - -77.6, 137.5
+     - -20.5, 195.1
+     - -39.5, 156.9
+     - -47.1, 135.6
    * - ``rst_n`` setup, hold
-     - -92.2, 186.3
-     - -87.4, 150.8
-     - -79.2, 131.2
+     - -70.7, 163.5
+     - -72.5, 135.4
+     - -71.8, 119.8
    * - ``s_axi_awvalid`` setup, hold
-     - -16.7, 199.5
-     - -26.3, 151.4
-     - -31.1, 121.3
+     - 11.6, 201.0
+     - -9.7, 156.2
+     - -20.1, 126.6
    * - ``s_axi_wdata[0]`` setup, hold
-     - -109.9, 209.1
-     - -92.7, 161.4
-     - -81.6, 131.0
+     - -114.4, 216.2
+     - -96.5, 167.9
+     - -84.7, 135.9
    * - ``client_valid`` clock to output
-     - 518.8
-     - 387.5
-     - 316.5
+     - 574.0
+     - 422.2
+     - 337.4
    * - ``client_data[0]`` clock to output
-     - 524.9
-     - 378.1
-     - 296.8
+     - 527.3
+     - 373.9
+     - 288.6
    * - ``s_axi_rdata[0]`` clock to output
-     - 428.9
-     - 300.8
-     - 227.9
+     - 496.2
+     - 345.6
+     - 259.6
    * - ``irq`` clock to output
-     - 426.1
-     - 298.9
-     - 226.7
+     - 485.0
+     - 338.6
+     - 254.8
    * - ``scan_out[0]`` clock to output
-     - 449.7
-     - 331.9
-     - 266.2
+     - 507.7
+     - 372.7
+     - 297.4
 
 We compared the models with OpenSTA's timing of the flat block on the same
 SPEF with the derates set to 1. The clock-to-output figures agree within
-1 ps at SS and FF (518.5 and 316.2 ps for ``client_valid``). A model made
+1 ps at SS and FF (573.4 and 337.1 ps for ``client_valid``). A model made
 from the SDC without its derates gives input setup and hold within 0.5 ps
-of the flat figures at SS (``lane_data[0]`` -81.6 and 149.0 ps), apart from
-the setup of ``s_axi_awvalid``, which the model gives 3 ps worse.
+of the flat figures at SS (``lane_data[0]`` -105.5 and 169.3 ps,
+``s_axi_awvalid`` -14.4 and 180.0 ps).
 
 Open points
 -----------
 
-- The views are of a layout that is not signed off (``signoff/pending``).
-  Hold at FF is within a few picoseconds of zero, and the IR drop fails.
+- The views are of a layout whose whole sign-off run had not finished when
+  they were made (see the README). Hold at FF is within a few picoseconds of
+  zero (+4.2 ps when the FF model was written).
+- The figures above were read from a first build of the flow-v8 views whose
+  extraction took the fitted via values. The views were then rebuilt with
+  the kit's values. On the flat block at SS the two extractions gave the
+  clock-to-output of ``client_valid`` and ``client_data[0]`` and the setup
+  and hold of ``lane_data[0]`` within 1.0 ps of each other.
 - No script checks the models after they are written. The figures above were
   read back by hand.
 - The SPEF files carry the date of extraction, so their checksums change
