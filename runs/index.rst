@@ -170,3 +170,123 @@ Figures with a dash were not measured in that run.
      - -
      - 5
      - 32,115
+   * - ``flow-v4``, final (:doc:`layout_closure`)
+     - 20a5ce7
+     - 6
+     - ECO stage, extracted
+     - +60.3
+     - 0
+     - +6.5 (FF)
+     - 0 edges short
+     - 0
+     - 32,094
+   * - ``flow-v5``, final (:doc:`layout_closure`)
+     - 0c8e17c
+     - 6
+     - ECO stage, extracted
+     - +72.8
+     - 0
+     - +6.3 (FF)
+     - 0 edges short
+     - 0
+     - 32,768
+   * - ``flow-v6``, final (:doc:`layout_closure`)
+     - 906ee3a
+     - 6
+     - ECO stage, extracted
+     - +51.3
+     - 0
+     - +7.2 (FF)
+     - 0 edges short
+     - 0
+     - -
+   * - ``flow-v7``, placement (:doc:`layout_closure`)
+     - 5d8cf58
+     - 6
+     - placement, below target
+     - +63.6
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - ``flow-v7``, final (:doc:`layout_closure`)
+     - 5d8cf58
+     - 6
+     - ECO stage, extracted
+     - +39.0
+     - 0
+     - +2.7 (FF)
+     - 0 edges short
+     - 0
+     - 32,834
+   * - ``flow-v8``, final (:doc:`layout_closure`)
+     - 0e485be
+     - 6
+     - ECO stage, extracted
+     - +59.1
+     - 0
+     - +5.9 (FF)
+     - 0 edges short
+     - 0
+     - 32,644
+   * - ``signoff-1`` (:doc:`signoff_1`)
+     - 4ccd0b2
+     - 6
+     - whole sign-off on ``flow-v2``, unfinished
+     - +60.0
+     - 0
+     - +0.1 (FF)
+     - -
+     - -
+     - -
+   * - ``mutants-5`` to ``mutants-7`` (:doc:`mutation_check`)
+     - 2979695
+     - 6
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``rc-fit-v3`` (:doc:`rc_fit`)
+     - dac2b73
+     - 6
+     - layer RC fit on ``flow-v3``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``backlog``, ``reset_port``, ``recovery`` (:doc:`second_review`)
+     - 6c65399
+     - 6, 7, 8
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-2`` (:doc:`signoff_2`)
+     - 9904dbf
+     - 6
+     - whole sign-off on ``flow-v3``, stopped
+     - +74.0
+     - 0
+     - +2.2 (FF)
+     - -
+     - -
+     - -
+   * - ``signoff-3`` (:doc:`signoff_3`)
+     - 0e485be
+     - 6
+     - whole sign-off on ``flow-v8``
+     - SIGNOFF3_SETUP
+     - 0
+     - SIGNOFF3_HOLD
+     - -
+     - SIGNOFF3_DRC
+     - 32,644
