@@ -41,7 +41,7 @@ def trace_chain(netlist, chain):
             net = netlist.resolve(pins['SI'])
         elif kind.startswith(('BUF', 'HB')) and pin == 'Y':
             net = netlist.resolve(pins['A'])
-        elif kind.startswith('INV') and pin == 'Y':
+        elif kind.startswith(('INV', 'CKINV')) and pin == 'Y':
             inversions += 1
             net = netlist.resolve(pins['A'])
         elif kind.startswith(('DLL', 'DHL')) and pin == 'Q':
