@@ -598,12 +598,13 @@ The RTL was first frozen at LANES = 6 as of commit 4ccd0b2, after the first
 full flow to GDS (runs/full_flow.rst). Two cases of the second review then
 failed on the bench and changed the RTL (runs/second_review.rst): a third
 core reset stage with a matching lane input stage, and the return of a lane
-from the deskew macro path to forwarding. The freeze now stands at commit
-fd34af7, the last of those changes. Later RTL changes need a reason from a
-report, a review or a failing test.
+from the deskew macro path to forwarding. A third change keeps a resize's
+moving lane out of its new group's flush (review row R6). The freeze now
+stands at commit b0ee98d, the last of those changes. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 The outline that 47% starting utilization gives on the frozen netlist
-(106,117 cells, run ``flow-v6``) is:
+(106,769 cells, run ``flow-v8``) is:
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +620,7 @@ The outline that 47% starting utilization gives on the frozen netlist
    * - Core area (L shape, 2.16 um margin)
      - 63,779 um2
    * - Starting utilization
-     - 47.18%
+     - 47.22%
 
 The first freeze's outline was 356.40 x 222.48 um with a 142.56 x 99.36 um
-notch (65,127 um2); the two fixes added about 5,600 cells.
+notch (65,127 um2). The fixes added about 6,400 cells.
