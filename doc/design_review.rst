@@ -117,7 +117,8 @@ Limits, errors and mode changes
        runs from all ones and random starts in sign-off, with a mid-traffic
        reset in run ``core_reset``. The reset simulation passes on the
        synthesized netlist of commit d03e337, after the AXI response codes
-       and the client ID were given a defined value.
+       and the client ID were given a defined value, and again on that of
+       commit 357f2e3 with the three-stage core reset.
    * - E4
      - The AXI side sees the core reset only at alternate edges. A one-cycle
        ``rst_n`` between AXI edges clears a response that the front end still
@@ -235,8 +236,10 @@ Budgets
        step and a share script. The grid is densest over the distribution
        macros.
      - Run ``workload``. SLVT share script (``make vt-share``: 3.5% in
-       ``flow-v3``) and IR drop in the first full sign-off. Hold at FF
-       needed about 16,500 HB delay cells in ``flow-v3``.
+       ``flow-v3``, 2.98% in ``flow-v8``). IR drop: 5.6% and 6.6% in
+       ``signoff-1``, which led to the denser grid, then 2.06% on VDD and 2.15% on VSS in
+       ``signoff-3``. Hold at FF needed about 16,500 HB delay cells in
+       ``flow-v3`` and 14,882 in ``flow-v8``.
 
 Second review
 -------------

@@ -272,9 +272,9 @@ of the flat figures at SS (``lane_data[0]`` -105.5 and 169.3 ps,
 Open points
 -----------
 
-- The views are of a layout whose whole sign-off run had not finished when
-  they were made (see the README). Hold at FF is within a few picoseconds of
-  zero (+4.2 ps when the FF model was written).
+- The whole sign-off run ``signoff-3`` on this layout passed every design
+  check (see the README). Hold at FF is within a few picoseconds of zero
+  (+5.6 ps in sign-off, +4.2 ps when the FF model was written).
 - The figures above were read from a first build of the flow-v8 views whose
   extraction took the fitted via values. The views were then rebuilt with
   the kit's values. On the flat block at SS the two extractions gave the

@@ -284,9 +284,9 @@ Figures with a dash were not measured in that run.
      - 0e485be
      - 6
      - whole sign-off on ``flow-v8``
-     - SIGNOFF3_SETUP
+     - +73.6
      - 0
-     - SIGNOFF3_HOLD
+     - +5.6 (FF)
      - -
-     - SIGNOFF3_DRC
+     - 0 beyond stock
      - 32,644
