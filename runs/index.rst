@@ -290,3 +290,13 @@ Figures with a dash were not measured in that run.
      - -
      - 0 beyond stock
      - 32,644
+   * - ``signoff-4`` (:doc:`signoff_4`)
+     - e11ee66
+     - 6
+     - whole sign-off on ``flow-v8`` with ``--record``, not ended
+     - +73.6
+     - 0
+     - +5.6 (FF)
+     - -
+     - 0 beyond stock
+     - 32,644
