@@ -12,18 +12,29 @@ synth: $(SYNTH_NETLIST)
 
 $(eval $(call content_stamp,synth_l$(LANES),$(DESIGN_FILES) constraints/func.sdc tools/synth.tcl,LANES=$(LANES)))
 
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth_l$(LANES).sha $(KIT_DIR)/kit.tcl
-	@rm -rf $(SYNTH_DIR)/stages
-	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis of $(TOP) at LANES $(LANES) into $(SYNTH_DIR)"
+# Synthesis of the whole design: folder, then files.
+define synthesize
+	@rm -rf $(1)/stages
+	@mkdir -p $(1)
+	@echo "synthesis of $(TOP) at LANES $(LANES) into $(1)"
 	@start=$$(date +%s); \
-	$(synth_environment) SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(DESIGN_FILES)" \
+	$(synth_environment) SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_FILES="$(2)" \
 	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=constraints/func.sdc SYNTH_PERIOD= \
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/runtime.txt
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	@column -t $(SYNTH_DIR)/unit_counts.tsv
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt
+	@grep -h "FLOW-040" $(1)/synth.log
+	@column -t $(1)/unit_counts.tsv
+endef
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth_l$(LANES).sha $(KIT_DIR)/kit.tcl
+	$(call synthesize,$(SYNTH_DIR),$(DESIGN_FILES))
+
+# The patched copy of the functional ECO, with the same script and settings
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json $(STAMP_DIR)/synth_l$(LANES).sha $(KIT_DIR)/kit.tcl
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_DESIGN_FILES))
 
 # One unit alone, from the RTL files that exist so far, at the core period
 UNIT ?= sgm_lane_front
@@ -39,4 +50,6 @@ synth-unit: $(KIT_DIR)/kit.tcl
 	@grep -h "FLOW-040" $(UNIT_DIR)/synth.log
 	@column -t $(UNIT_DIR)/unit_counts.tsv
 
-.PHONY: synth synth-unit
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+.PHONY: synth synth-unit eco-synth
