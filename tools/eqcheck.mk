@@ -13,16 +13,17 @@ LAYOUT_NETLIST ?= $(BUILD)/layout/placed.v
 
 quoted = $(shell python3 -c 'import sys; print(", ".join(repr(word) for word in sys.argv[1:]))' $(1))
 
-# reference from the RTL: job name, then outputs left out
+# reference from the RTL: job name, outputs left out, then the RTL files and
+# the synthesis stages if not the design's own
 define eqcheck_reference
 	@echo "equivalence of the $(1) netlist in $(EQCHECK_DIR)/$(1)"
 	@rm -rf $(EQCHECK_DIR)/$(1)
 	@mkdir -p $(EQCHECK_DIR)/$(1)
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) -G LANES=$(LANES) \
 		$(addprefix --remove-port ,$(2)) --findings $(EQCHECK_DIR)/$(1)/ref.findings \
-		-o $(EQCHECK_DIR)/$(1)/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
+		-o $(EQCHECK_DIR)/$(1)/ref.v $(or $(3),$(DESIGN_FILES)) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/$(1)/ref.log; exit 1; }
-	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(1)/stages
+	@cp -r $(or $(4),$(SYNTH_DIR)/stages) $(EQCHECK_DIR)/$(1)/stages
 endef
 
 # job from its template, then the run; only exit 0 passes
@@ -48,4 +49,39 @@ equivalence-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	@python3 tools/eqcheck/remove_outputs.py $(LAYOUT_NETLIST) $(EQCHECK_DIR)/layout/net.v $(TOP) scan_out
 	$(call eqcheck_run,layout)
 
-.PHONY: equivalence-synth equivalence-layout
+# FUNCTIONAL ECO
+# The points whose logic the patch changes, from the released and the
+# patched netlist compared register by register. Registers that only the patch
+# has are cut out of both first, since unpaired registers leave every point
+# undecided. A comparison stops at some differences, so the points found take
+# their data from new inputs and the comparison runs again, until the two
+# netlists agree.
+ECO_POINT_ROUNDS ?= 20
+
+$(ECO_DIR)/points.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py tools/eqcheck/eco_points.py
+	@rm -rf $(EQCHECK_DIR)/eco && mkdir -p $(EQCHECK_DIR)/eco
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@WALL@|$(EQCHECK_WALL)|" -e "s|@CLOCKS@|$(call quoted,$(EQCHECK_CLOCKS))|" \
+		-e "s|@LIBERTY@|$(call quoted,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS))|" tools/eqcheck/eco_points.yaml > $(EQCHECK_DIR)/eco.yaml
+	@echo "# Points whose logic differs between the released and the patched netlist" > $@.new
+	@for round in $$(seq $(ECO_POINT_ROUNDS)); do \
+	  python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --old-registers $(SYNTH_DIR)/registers.tsv \
+		--new $(ECO_SYNTH_NETLIST) --new-registers $(ECO_SYNTH_DIR)/registers.tsv --free-points $@.new \
+		--cut-old $(EQCHECK_DIR)/eco/released.v --cut-new $(EQCHECK_DIR)/eco/patched.v || exit 1; \
+	  (cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config eco.yaml > eco/eqcheck_$$round.out 2>&1; echo $$? > eco/status); \
+	  status=$$(cat $(EQCHECK_DIR)/eco/status); \
+	  python3 tools/eqcheck/eco_points.py $(EQCHECK_DIR)/eco/report.json $$status >> $@.new || exit 1; \
+	  [ $$status = 0 ] && break; \
+	  [ $$round = $(ECO_POINT_ROUNDS) ] && { echo "points still differ after $$round rounds"; exit 1; }; \
+	done; \
+	[ $$(grep -vc '^#' $@.new) -gt 0 ] || { echo "the patched netlist equals the released one"; exit 1; }
+	@mv $@.new $@
+	@echo "$$(grep -vc '^#' $@) points changed"
+
+# The layout after the functional ECO against the patched RTL, as for the
+# placed netlist.
+equivalence-function-eco: $(ECO_LAYOUT_DIR)/8_function.v $(ECO_SYNTH_NETLIST)
+	$(call eqcheck_reference,function_eco,scan_out,$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+	@python3 tools/eqcheck/remove_outputs.py $(ECO_LAYOUT_DIR)/8_function.v $(EQCHECK_DIR)/function_eco/net.v $(TOP) scan_out
+	$(call eqcheck_run,function_eco)
+
+.PHONY: equivalence-synth equivalence-layout equivalence-function-eco
