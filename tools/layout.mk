@@ -72,6 +72,27 @@ $(LAYOUT_UNIT_PICTURE): $(LAYOUT_DIR)/7_eco.odb scripts/unit_picture.py
 	@mkdir -p $(dir $@)
 	klayout -zz -r scripts/unit_picture.py -rd kit=$(LAYOUT_KIT) -rd def=$(LAYOUT_DIR)/final.def -rd png=$@ -rd width=900
 
+# FUNCTIONAL ECO
+# Release 1.0's routed database takes the patch of eco/function.patch. The
+# folder also names its results as the final files of a layout folder, so the
+# views and the own checks read it as they read the release's.
+$(eval $(call content_stamp,function_eco,$(LAYOUT_LATE_SCRIPTS) flow/functional_eco.tcl flow/extract.tcl,$(LAYOUT_THREADS) $(LAYOUT_ROUTE_THREADS)))
+ECO_FINAL_NAMES := 7_eco.odb:8_function.odb 7_eco.v:8_function.v 7_eco.spef:8_function.spef \
+	7_eco_clock.rpt:8_function_clock.rpt 5_route.odb:8_function.odb
+
+$(ECO_LAYOUT_DIR)/8_function.odb: $(LAYOUT_DIR)/7_eco.odb $(ECO_DIR)/patch.tcl $(STAMP_DIR)/function_eco.sha $(LAYOUT_KIT)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	KIT_TCL=$(LAYOUT_KIT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DIR=$(LAYOUT_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+		SDC=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(LAYOUT_ROUTE_THREADS) \
+		laypnr -no_splash -threads $(LAYOUT_THREADS) -exit -log $(ECO_LAYOUT_DIR)/8_function.log flow/functional_eco.tcl
+	cp $(LAYOUT_DIR)/geometry.tcl $(ECO_LAYOUT_DIR)/geometry.tcl
+	@for pair in $(ECO_FINAL_NAMES); do ln -sfn $${pair#*:} $(ECO_LAYOUT_DIR)/$${pair%%:*}; done
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/8_function.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd kit=$(LAYOUT_KIT) -rd def=$(ECO_LAYOUT_DIR)/final.def -rd gds=$@
+
+function-eco: $(ECO_LAYOUT_DIR)/8_function.odb $(ECO_LAYOUT_DIR)/final.gds
+
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-grid: $(LAYOUT_DIR)/2_grid.odb
 layout-place: $(LAYOUT_DIR)/3_place.odb
@@ -92,4 +113,4 @@ layout-check-case:
 		tests/cases/floorplan/bad_floorplan.def
 
 .PHONY: layout-floorplan layout-grid layout-place layout-picture layout-check layout-check-case \
-	layout-cts layout-route layout-finish layout-eco layout-routed-picture layout-unit-picture
+	layout-cts layout-route layout-finish layout-eco layout-routed-picture layout-unit-picture function-eco
