@@ -1,0 +1,526 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] late_setup.tcl]
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+
+# RELEASED LAYOUT
+set start_dir $::env(ECO_START_DIR)
+read_db $start_dir/7_eco.odb
+source $start_dir/geometry.tcl
+set ::clock_tree_built 1
+set_layout_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $kit_min_signal_layer-$kit_max_signal_layer -clock $kit_min_clock_layer-$kit_max_clock_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+read_spef $start_dir/7_eco.spef
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+report_slack_by_corner "of the released layout"
+set scan_enable_port [get_ports scan_en]
+
+# CELLS BEFORE
+set fill [fill_masters]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill} continue
+  dict set before [$inst getName] [list $master {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# PATCH
+# The new logic in front of each changed register, from the resynthesized
+# netlist. Its leaves are the released layout's registers, ports and macros.
+source $::env(ECO_PATCH)
+
+set new_nets [dict create]
+set ties 0
+proc patch_net {reference} {
+  global block db new_nets ties kit_tie_high kit_tie_low
+  lassign $reference kind first second
+  switch $kind {
+    net {
+      if {![dict exists $new_nets $first]} {
+        dict set new_nets $first [odb::dbNet_create $block $first]
+      }
+      return [dict get $new_nets $first]
+    }
+    pin {
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        error "patch: no instance $first in the layout"
+      }
+      set net [[$inst findITerm $second] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_out_[incr ties]]
+        [$inst findITerm $second] connect $net
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      if {$bterm eq "NULL"} {
+        error "patch: no port $first"
+      }
+      # Logic takes an input from the port's buffer where there is one.
+      set net [$bterm getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+    clock {
+      return [[[$block findInst $first] findITerm CLK] getNet]
+    }
+    dbnet {
+      set net [$block findNet $first]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $first]]
+      }
+      if {$net eq "NULL"} {
+        error "patch: no net $first in the layout"
+      }
+      return $net
+    }
+    dbnot {
+      # The complement of a layout net, from one inverter that all its
+      # readers share.
+      if {![dict exists $new_nets "not $first"]} {
+        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_not_[incr ties]]
+        set net [odb::dbNet_create $block eco_not_net_$ties]
+        [$inverter findITerm A] connect [patch_net [list dbnet $first]]
+        [$inverter findITerm Y] connect $net
+        dict set new_nets "not $first" $net
+        lappend ::added_logic $inverter
+      }
+      return [dict get $new_nets "not $first"]
+    }
+    const {
+      lassign [expr {$first ? $kit_tie_high : $kit_tie_low}] master pin
+      set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_[incr ties]]
+      set net [odb::dbNet_create $block eco_tie_net_$ties]
+      [$tie findITerm $pin] connect $net
+      return $net
+    }
+  }
+  error "patch: unknown reference $reference"
+}
+
+# New registers become scan flops, as in the floorplan stage, and join a
+# chain once they are placed.
+set added_logic {}
+set added_registers {}
+foreach entry $eco_cells {
+  lassign $entry name master_name
+  set twin [scan_twin $master_name]
+  if {$twin ne ""} {
+    set master_name $twin
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "patch: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added_logic $inst
+  if {$twin ne ""} {
+    lappend added_registers $inst
+    [$inst findITerm SE] connect [[$block findBTerm scan_en] getNet]
+  }
+}
+foreach entry $eco_cells {
+  lassign $entry name master_name connections
+  set inst [$block findInst $name]
+  foreach connection $connections {
+    lassign $connection pin reference
+    [$inst findITerm $pin] connect [patch_net $reference]
+  }
+}
+
+# Each changed point leaves its old logic and takes the new.
+set released_nets {}
+foreach entry $eco_endpoints {
+  lassign $entry kind target pin reference
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $target]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "patch: output $target has no port buffer"
+    }
+    set iterm [[$driver getInst] findITerm A]
+  } else {
+    set inst [$block findInst $target]
+    if {$inst eq "NULL"} {
+      error "patch: no register $target in the layout"
+    }
+    set iterm [$inst findITerm $pin]
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $reference]
+  if {$old ne "NULL"} {
+    lappend released_nets [$old getName]
+  }
+}
+
+# Gates whose outputs nothing reads any more go, back to the registers.
+set removed_logic 0
+set pending $released_nets
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set read 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set read 1
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$read} continue
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+        lappend pending [$input getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed_logic
+  }
+  if {[llength [$net getITerms]] == 0 && [$net getSigType] eq "SIGNAL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "patch: [llength $added_logic] cells of new logic, $removed_logic cells of old logic removed, $ties ties"
+
+# FIRST PLACES
+# The new cells are placed as a spring system between the released cells that
+# they connect: each moves to the mean place of its neighbours, new ones
+# included, until the places settle. Legalization then finds each a site.
+# A new cell is drawn to the driver of each net that it reads and to the
+# readers of the nets that it drives, not to every reader of a wide net.
+set neighbours [dict create]
+set places [dict create]
+foreach inst $added_logic {
+  set fixed {}
+  set free {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$iterm isInputSignal] == [$other isInputSignal]} continue
+      if {$neighbour in $added_logic} {
+        lappend free [$neighbour getName]
+      } elseif {[$neighbour isPlaced]} {
+        lappend fixed [$neighbour getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend fixed [list [$box xMin] [$box yMin]]
+    }
+  }
+  dict set neighbours [$inst getName] [list $fixed $free]
+}
+set core [$block getCoreArea]
+foreach inst $added_logic {
+  dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 200} {incr round} {
+  foreach inst $added_logic {
+    lassign [dict get $neighbours [$inst getName]] fixed free
+    set x 0.0
+    set y 0.0
+    foreach place $fixed {
+      set x [expr {$x + [lindex $place 0]}]
+      set y [expr {$y + [lindex $place 1]}]
+    }
+    foreach name $free {
+      lassign [dict get $places $name] other_x other_y
+      set x [expr {$x + $other_x}]
+      set y [expr {$y + $other_y}]
+    }
+    set count [expr {[llength $fixed] + [llength $free]}]
+    if {$count > 0} {
+      dict set places [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+foreach inst $added_logic {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_tie_* [$inst getName]] && ![$inst isPlaced]} {
+    set driven [$block findNet [string map {eco_tie_ eco_tie_net_} [$inst getName]]]
+    foreach iterm [$driven getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $inst setLocation {*}[[$iterm getInst] getLocation]
+        break
+      }
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# LEGALIZATION
+proc legalize_new_cells {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells
+
+# SCAN
+# Each new register goes into the shortest chain, behind the nearest flop
+# on the same clock, so the chains stay within one flop of each other.
+# The next pin of a chain, behind any buffers, inverters and delay cells on
+# the way.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set found [chain_next [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+# The clock port behind a flop, through tree buffers and clock gates.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$gate findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$gate findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [$net getName]
+}
+set chain_of [dict create]
+set chain_length [dict create]
+set chain_lockups [dict create]
+set chain_tails [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set length 0
+  set lockups 0
+  while {[set next [chain_next $net]] ne ""} {
+    set inst [$next getInst]
+    dict set chain_of [$inst getName] $chain
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr length
+    } else {
+      incr lockups
+    }
+    set net [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+  }
+  dict set chain_length $chain $length
+  dict set chain_lockups $chain $lockups
+  dict set chain_tails [$inst getName] $chain
+}
+puts "scan: [dict size $chain_length] chains of [tcl::mathfunc::min {*}[dict values $chain_length]] to [tcl::mathfunc::max {*}[dict values $chain_length]] flops"
+foreach register $added_registers {
+  set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+  set source [clock_root $register]
+  lassign [$register getLocation] x y
+  set best ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $chain_of $name] || [dict exists $chain_tails $name] || $inst in $added_registers} continue
+    if {[dict get $chain_length [dict get $chain_of $name]] != $shortest} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[clock_root $inst] ne $source} continue
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no chain flop on the clock of [$register getName]"
+  }
+  set next [chain_next [[$best findITerm QN] getNet]]
+  if {$next eq ""} {
+    error "scan: [$best getName] has no chain successor"
+  }
+  set link [$next getNet]
+  $next disconnect
+  $next connect [[$register findITerm QN] getNet]
+  [$register findITerm SI] connect $link
+  set chain [dict get $chain_of [$best getName]]
+  dict set chain_of [$register getName] $chain
+  dict incr chain_length $chain
+  puts "scan: [$register getName] follows [$best getName] in chain $chain"
+}
+set report [open $layout_dir/scan_chains.rpt w]
+foreach chain [lsort -integer [dict keys $chain_length]] {
+  puts $report [format "chain %2d scan_in\[%d\] scan_out\[%d\] flops %d lockup %d" $chain $chain $chain \
+    [dict get $chain_length $chain] [dict get $chain_lockups $chain]]
+}
+close $report
+
+# REPAIR
+# The new logic is timed on estimated wires, and only what it breaks is
+# repaired. scan_en is released for the design limits as in the other stages.
+# The released cells are held, so the repairs size and buffer the new logic
+# and its nets only.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+report_slack_by_corner "with the new logic placed"
+unset_case_analysis $scan_enable_port
+repair_design
+set_case_analysis 0 $scan_enable_port
+# The new logic aims 20 ps above zero, for the wires that detailed routing
+# and extraction add.
+repair_timing -setup -setup_margin 20
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+legalize_new_cells
+report_slack_by_corner "after repair"
+
+# CHANGES
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] in $fill} continue
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[list $x $y] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set removed {}
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts [format "functional eco: %d cells added, %d removed, %d resized, %d moved" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+set changes [open $layout_dir/8_function_changes.rpt w]
+foreach {kind insts} [list added $added resized $resized moved $moved] {
+  foreach inst $insts {
+    puts $changes "$kind [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+foreach name $removed {
+  puts $changes "removed $name"
+}
+close $changes
+
+# INCREMENTAL ROUTE
+# Every net on a new, resized or moved cell loses its detailed wires, so the
+# router takes it up again from the new guides.
+set touched [dict create]
+foreach inst [concat $added $resized $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets to route again: [dict size $touched]"
+set rerouted [open $layout_dir/8_function_nets.rpt w]
+puts $rerouted [join [lsort [dict keys $touched]] \n]
+close $rerouted
+global_route -end_incremental -congestion_report_file $layout_dir/8_function_congestion.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $layout_dir/8_function_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+check_antennas -report_file $layout_dir/8_function_antenna.rpt
+
+# FILL
+filler_placement $fill
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+detailed_route -check_only -output_drc $layout_dir/8_function_check_drc.rpt
+
+# SAVE
+write_db $layout_dir/8_function.odb
+write_def $layout_dir/final.def
+write_verilog -remove_cells [concat [list $kit_tap_cell] $fill] $layout_dir/8_function.v
+
+# EXTRACTION
+set ::env(EXTRACT_DEF) $layout_dir/final.def
+set ::env(EXTRACT_SPEF) $layout_dir/8_function.spef
+exec openroad -no_splash -no_init -threads 1 -exit [file join [file dirname [info script]] extract.tcl] \
+  >& $layout_dir/8_function_extract.log
+
+# TIMING ON EXTRACTED WIRES
+read_spef $layout_dir/8_function.spef
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+report_slack_by_corner "extracted"
+clock_report $layout_dir/8_function_clock.rpt
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+unset_case_analysis $scan_enable_port
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/8_function_limits.rpt
+set_case_analysis 0 $scan_enable_port
+report_design_area
