@@ -5,6 +5,13 @@ KIT_DIR := $(BUILD)/kit
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 LAYOUT_NETLIST := $(BUILD)/layout/3_place.v
+ECO_PATCH := eco/function.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 all: synth
 
@@ -39,6 +46,7 @@ $(KIT_DIR)/kit.mk: $(KIT_DIR)/kit.tcl ;
 # TOOL STEPS
 
 include $(wildcard tools/*.mk)
+include eco/eco.mk
 include $(wildcard model/murphi/model.mk)
 include checks.mk
 
@@ -47,8 +55,10 @@ include checks.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+# The function checks run on the patched sources of the functional ECO, which
+# are the design that ships.
+function: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/function
 
 # The bench at every accepted lane count, in the open simulator
@@ -88,29 +98,36 @@ views: $(VIEWS_DIR)/manifest.txt
 
 # WHOLE CHAIN
 # From a clean checkout to the sign-off verdict and the project's own checks on
-# the final layout. Each step is a make call of its own, so the views start
-# only once the layout has reached GDS. Every own check runs even when another
-# one or the sign-off command fails, and the target fails if any of them does.
-# SIGNOFF_ARGS passes options such as --record or --release to the command.
+# the final layout, which is release 1.0's routed database after the
+# functional ECO. Each step is a make call of its own, so the views start only
+# once the layout has reached GDS. The floorplan and scan check reads the
+# release's placement, and every other own check the layout after the ECO.
+# Every own check runs even when another one or the sign-off command fails,
+# and the target fails if any of them does. SIGNOFF_ARGS passes options such
+# as --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_DIR := $(BUILD)/signoff/own
 SIGNOFF_OWN := layout-check scan-sim reset-sim clock-check stage-margins vt-share rc-correlation
+ECO_CHECK_SETTINGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) RC_LAYOUT=$(ECO_LAYOUT_DIR) MARGIN_DIR=$(LAYOUT_DIR) \
+	MARGIN_FILES=final=$(ECO_LAYOUT_DIR)/8_function.log
 
 signoff:
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout-eco
-	$(MAKE) views
+	$(MAKE) function-eco
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 	@rm -rf $(SIGNOFF_OWN_DIR) && mkdir -p $(SIGNOFF_OWN_DIR); \
 	status=0; \
 	for check in $(SIGNOFF_OWN); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) $$check > $(SIGNOFF_OWN_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  settings="$(ECO_CHECK_SETTINGS)"; [ $$check = layout-check ] && settings=; \
+	  if $(MAKE) $$check $$settings > $(SIGNOFF_OWN_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$check $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OWN_DIR)/summary.txt; \
 	done; \
 	start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) \
-		$(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(SIGNOFF_OWN_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
+		> $(SIGNOFF_OWN_DIR)/signoff.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OWN_DIR)/signoff.log | sed "s/$$/ $$(( $$(date +%s) - start )) s/" | tee -a $(SIGNOFF_OWN_DIR)/summary.txt; \
 	exit $$status
 

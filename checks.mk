@@ -10,6 +10,8 @@ RESET_NETLIST ?= $(LAYOUT_DIR)/7_eco.v
 RESET_CASE_NETLIST ?= $(BUILD)/synth/$(TOP).v
 VT_DESIGN ?= $(LAYOUT_DIR)/7_eco.v
 MARGIN_STAGES ?= place,cts,grt,route,final
+MARGIN_DIR ?= $(LAYOUT_DIR)
+MARGIN_FILES ?=
 , := ,
 
 # Runs a case command that must exit 1 with the given message in its output.
@@ -60,7 +62,8 @@ vt-share-case:
 # STAGE MARGINS
 # The targets are the kit set-up's, as the flow's repair margins are.
 stage-margins: $(KIT_DIR)/kit.tcl
-	python3 scripts/stage_margins.py --dir $(LAYOUT_DIR) --margins $(KIT_DIR)/margins.json --require $(MARGIN_STAGES)
+	python3 scripts/stage_margins.py --dir $(MARGIN_DIR) --margins $(KIT_DIR)/margins.json --require $(MARGIN_STAGES) \
+		$(addprefix --file ,$(MARGIN_FILES))
 
 stage-margins-case: $(KIT_DIR)/kit.tcl
 	$(call refused,python3 scripts/stage_margins.py --dir tests/cases/margins --margins $(KIT_DIR)/margins.json \

@@ -568,13 +568,17 @@ module zephyr_sgm_checker #(
 
   initial begin : main
     string file_name;
+    string case_folder;
     logic [31:0] config_value;
     logic [1:0] config_response;
     int config_rows;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "groups";
     end
-    file_name = $sformatf("tests/cases/%s_l%0d.hex", test_name, LANES);
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    file_name = $sformatf("%s/%s_l%0d.hex", case_folder, test_name, LANES);
     for (int index = 0; index < CASE_DEPTH; index++) begin
       case_memory[index] = '0;
     end
