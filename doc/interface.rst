@@ -449,7 +449,11 @@ reads one).
 An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1. When the
 event and the clearing write fall in one cycle, the bit stays set.
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and
-follows it within two ``axi_clk`` cycles.
+follows it within two ``axi_clk`` cycles. A read of ``IRQ_STATUS`` that is
+answered OKAY agrees with ``irq``. In the ``axi_clk`` cycle in which RVALID
+rises, ``irq`` is high exactly when the value read has a bit set that is
+also set in ``IRQ_ENABLE``, so a handler never reads a status that lacks the
+cause of the ``irq`` it sees with the response.
 
 Map changes
 -----------

@@ -76,6 +76,7 @@ PROC_ROWS_RACE = 3
 PROC_ROWS_AFTER_CLEAR = 4
 PROC_AXI_RESET = 5
 PROC_RESET_PORT = 6
+PROC_IRQ_AGREEMENT = 7
 
 # Core resets under continuous register traffic. The traffic falls into step
 # with the end of each reset, so the gap after it sweeps a request's whole
@@ -83,6 +84,8 @@ PROC_RESET_PORT = 6
 RESET_OFFSETS = 24
 RESET_LENGTHS = (1, 2, 3, 6)
 RESET_GAP = 48
+
+IRQ_AGREEMENT_LENGTH = 2600            # 32 reads with a clear and a settling gap each
 
 STREAM_BASE = 0x1000
 CHECKPOINT = 2048
@@ -1255,6 +1258,9 @@ def run_registers(lanes):
     for lane in (lanes - 2, lanes - 1):
         cycle = scenario.read(cycle + 40, model.REG_LANE_COUNTERS + 16 * lane)
     cycle = scenario.read(cycle, model.REG_IRQ_STATUS)
+    # IRQ_STATUS read against irq, with one CRC event on the last lane at each offset from the read.
+    # The clear below removes the events from the counters.
+    cycle = scenario.procedure(cycle, PROC_IRQ_AGREEMENT, lanes - 1, length=IRQ_AGREEMENT_LENGTH)
     # Counters cleared in mid-traffic, ROWS checked against the bus afterwards
     cycle = scenario.control(cycle, model.CONTROL_CLEAR)
     cycle = scenario.read(cycle + 100, model.REG_LANE_COUNTERS + 16 * (lanes - 1))

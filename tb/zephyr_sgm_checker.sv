@@ -45,6 +45,8 @@ module zephyr_sgm_checker #(
   localparam int LATENCY_LIMIT = 17;
   localparam int CORE_RESET_DELAY = 3;   // reset edge to the edge at which the core registers clear
   localparam int PORT_REQUESTS = 8192;
+  localparam int IRQ_OFFSETS = 32;       // event offsets swept against one IRQ_STATUS read
+  localparam int IRQ_READ_DELAY = 12;    // axi_clk cycles from the first event slot to the read
   localparam int LATENCY_MIN_ROWS = 64;
   localparam logic [31:0] PAYLOAD_SCRAMBLE = 32'hFFF8_0000;   // hash bits folded into the word's top
 
@@ -203,6 +205,7 @@ module zephyr_sgm_checker #(
   bit sof_next [LANES];
   bit storm [LANES];
   int storm_count [LANES];
+  int inject_cycle [LANES];              // program cycle of one bad-CRC overhead word, else -1
   int word_time [LANES][4][256];         // program cycle of each payload word, by MFC modulo 4
   int overhead_time [LANES][4];
 
@@ -257,6 +260,12 @@ module zephyr_sgm_checker #(
     logic [7:0] flags;
     logic request;
     for (int lane = 0; lane < LANES; lane++) begin
+      if (cycle == inject_cycle[lane]) begin
+        lane_valid[lane] = 1'b1;
+        lane_sof[lane] = 1'b1;
+        lane_data[64*lane +: 64] = overhead_word(3'(lane), 3'd0, 8'(cycle), 1'b0, 8'd0, 3'd0, 3'd0) ^ 64'd1;
+        continue;
+      end
       if (!(lane_active[lane] && lane_pattern[lane][cycle % 4])) begin
         lane_valid[lane] = 1'b0;
         lane_sof[lane] = 1'b1;
@@ -598,6 +607,7 @@ module zephyr_sgm_checker #(
       sof_next[lane] = 1'b0;
       storm[lane] = 1'b0;
       storm_count[lane] = 0;
+      inject_cycle[lane] = -1;
       for (int frame = 0; frame < 4; frame++) begin
         overhead_time[lane][frame] = 0;
         for (int word = 0; word < 256; word++) begin
@@ -699,6 +709,7 @@ module zephyr_sgm_checker #(
   int unsigned ar_edge;
   int unsigned b_edge;
   int unsigned r_edge;
+  logic r_irq;                           // irq in the axi_clk cycle in which RVALID of the last read rose
 
   task automatic axi_phase();
     @(negedge clk);
@@ -792,6 +803,7 @@ module zephyr_sgm_checker #(
         read_response = s_axi_rresp;
         read_data = s_axi_rdata;
         r_edge = edge_count + 1;
+        r_irq = irq;
       end
       if (aw_done && w_done && ar_done && b_done && r_done) begin
         break;
@@ -1021,6 +1033,7 @@ module zephyr_sgm_checker #(
       4: rows_after_clear_procedure(arg);
       5: axi_reset_procedure(arg);
       6: reset_port_procedure(arg);
+      7: irq_agreement_procedure(arg);
       default: fail($sformatf("unknown procedure %0d", number));
     endcase
   endtask
@@ -1574,6 +1587,47 @@ module zephyr_sgm_checker #(
       if (s_axi_rvalid === 1'b1 || s_axi_bvalid === 1'b1) begin
         fail($sformatf("AXI reset variant %0d: extra response after the reset", variant));
       end
+    end
+  endtask
+
+  // IRQ_STATUS read with only CRC enabled, while one CRC event of `lane`
+  // lands at a later offset from the read in each trial. At the rise of
+  // RVALID irq must agree with the value read.
+  task automatic irq_agreement_procedure(input int lane);
+    logic [31:0] data;
+    logic [31:0] enable;
+    logic [1:0] response;
+    int rows_before;
+    int rows_after;
+    int set_reads;
+    axi_read(REG_IRQ_ENABLE, enable, response, rows_before, rows_after, 0);
+    axi_write(REG_IRQ_ENABLE, 32'h1, 4'hF, response);
+    set_reads = 0;
+    for (int offset = 0; offset < IRQ_OFFSETS; offset++) begin
+      axi_write(REG_IRQ_STATUS, 32'hFF, 4'hF, response);
+      axi_phase();
+      inject_cycle[lane] = program_cycle_next() + offset;
+      repeat (IRQ_READ_DELAY) axi_phase();
+      axi_read(REG_IRQ_STATUS, data, response, rows_before, rows_after, 0);
+      if (response !== 2'b00) begin
+        fail($sformatf("IRQ_STATUS read with a CRC event at offset %0d: response %b", offset, response));
+      end else if (r_irq !== data[0]) begin
+        fail($sformatf("IRQ_STATUS read with a CRC event at offset %0d returned %h while irq is %b", offset,
+                       data, r_irq));
+      end
+      if (data[0]) begin
+        set_reads++;
+      end
+
+      // Let a late event land before the next clear
+      repeat (IRQ_READ_DELAY) axi_phase();
+    end
+    inject_cycle[lane] = -1;
+    axi_write(REG_IRQ_STATUS, 32'hFF, 4'hF, response);
+    axi_write(REG_IRQ_ENABLE, enable, 4'hF, response);
+    $display("irq_agreement: %0d of %0d reads found CRC set", set_reads, IRQ_OFFSETS);
+    if (set_reads == 0 || set_reads == IRQ_OFFSETS) begin
+      fail("irq_agreement: the CRC events do not fall on both sides of the reads");
     end
   endtask
 
