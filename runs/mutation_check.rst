@@ -343,3 +343,93 @@ The lines and branches left uncovered are an aligner's return from
 alignment to idle when its table has no member (``rtl/sgm_group_align.sv``,
 the ``ALIGN`` arm), which no run drives, and the saturated count of the
 resize coordinator's map-error event (``rtl/sgm_resize_coord.sv``).
+
+Register read and bank pointer survivors
+----------------------------------------
+
+We took up the two survivors of the control draw, 107 and 104, and read
+their change in the check's netlist reading (``mutants/mutated.v``). Each
+touches one multiplexer select:
+
+- 107 inverts the load of ``resp_rdata`` in the register file and leaves
+  ``resp_error`` and ``resp_valid`` alone. The data register then loads in
+  every cycle but the one in which ``respond_count`` is high, so each read
+  returns its register as it stood one core cycle earlier.
+- 104 forces the load of bank 0's pointer in the distribution store. With
+  no request on the bank the pointer loads zero, so after any idle cycle
+  client 0 wins a tie at bank 0.
+
+For 107 the interface note said only that a read happens at the core cycle
+in which the core takes the request, and that cycle is not placed at the
+ports, so a read one cycle early looked the same. A read presented with a
+write does not show it either. We traced the effects of a write on the
+registers in the RTL (not in simulation), and the latest of them, a refused
+``ARM`` after an ``APPLY`` in one write, reaches ``MAP_ERRORS`` one cycle
+before the early read is taken. An ``IRQ_STATUS`` read
+can, because ``irq`` is taken from the status of the same core cycle as the
+read data in the released design. The note now states that a read of
+``IRQ_STATUS`` answered OKAY agrees with ``irq`` in the ``axi_clk`` cycle in
+which RVALID rises (R14 in the design review). The registers run gained a
+phase after the CRC storm. It enables only ``CRC``, then clears the status
+32 times, and after each clear sends one bad-CRC overhead word on the last
+lane (still hunting) one cycle later than the time before, and reads
+``IRQ_STATUS`` 24 cycles after the first offset. The bench compares ``irq``
+at the rise of RVALID with bit 0 of the value read. The ``CLEAR_COUNTERS``
+that follows removes the words from the counters, so the model needs no
+change. The run grew by 2,600 cycles, to 44,142 cycles at six lanes.
+
+The design passes every run at 6, 7 and 8 lanes. A copy of the RTL with
+the read data load inverted fails the registers run at all three lane
+counts and passes the other eleven. So does the check's own mutant 107,
+run on the netlist reading with the new case file.
+
+.. code-block:: text
+
+   released     irq_agreement: 24 of 32 reads found CRC set
+   mutant 107   FAIL registers cycle 27868 (25367000): IRQ_STATUS read with a CRC event
+                at offset 24 returned 00000000 while irq is 1
+                irq_agreement: 23 of 32 reads found CRC set
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Released RTL, 12 runs
+     - Copy with 107, registers
+     - Copy with 107, other runs
+   * - 6
+     - pass
+     - fail at cycle 27,868
+     - pass
+   * - 7
+     - pass
+     - fail at cycle 30,876
+     - pass
+   * - 8
+     - pass
+     - fail at cycle 33,884
+     - pass
+
+Survivor 104 changes the order between clients on the bus, and nothing
+else. A copy of the RTL with it passes the contention, groups, workload and
+recovery runs at six lanes, although the cycle or the client differs at
+739, 344, 202 and 2,231 places in the bus sequence. The interface note leaves that order free, and we found no port
+rule that the released design meets and this copy breaks:
+
+- Round-robin after the last client served, for rows whose latest words
+  reach the lane ports in one cycle, fails on the released design too (826
+  of 1,114 such ties in the contention run, 12 of 397 in the groups run),
+  because such a tie is settled by the pointer of the bank that the rows
+  go to, and each client's rows alternate between the two banks.
+- No client passes a waiting row twice with a row whose latest word came
+  later, in the contention, groups and workload runs, in either design.
+
+A rule that separates the two would have to name the banks and each
+client's row parity, which no user of the bus should depend on. We keep 104
+as a survivor with this argument (R15 in the design review).
+
+We ran the bench at 6, 7 and 8 lanes with the simulator, the hand-made
+copies of both mutants, and the check's mutants 104 and 107 on the netlist
+reading in the registers run at six lanes. The timing of the bus ties was
+taken from a copy of the checker that prints each row with the cycle of its
+latest word, which is not part of the bench.
