@@ -428,8 +428,35 @@ A rule that separates the two would have to name the banks and each
 client's row parity, which no user of the bus should depend on. We keep 104
 as a survivor with this argument (R15 in the design review).
 
+The check itself (``--only lock,design,bench,coverage,mutants``) passes on
+this tree with the same draw, and now catches 107 in the registers run.
+The twelve runs took 12.9 s together in the bench check, of which 2.1 s for
+registers.
+
+.. code-block:: text
+
+   all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   107,control,caught,test=registers,"rtl/sgm_regfile.sv:464: u_regfile.respond_count inverted
+     as the condition of 'if (respond_count) begin', in the logic of u_regfile.resp_rdata"
+   note: survivor 104 (control): rtl/sgm_dist_store.sv:127: u_dist.bank_take[0] stuck at 1 as
+     the condition of 'bank_mask[b] <= above_mask(bank_grant[b]);', in the logic of u_dist.bank_mask
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Lines, branches
+   * - IRQ_STATUS agreement in registers
+     - 28 of 30
+     - 19 of 20
+     - 99.85%, 99.50%
+
 We ran the bench at 6, 7 and 8 lanes with the simulator, the hand-made
 copies of both mutants, and the check's mutants 104 and 107 on the netlist
 reading in the registers run at six lanes. The timing of the bus ties was
 taken from a copy of the checker that prints each row with the cycle of its
-latest word, which is not part of the bench.
+latest word, which is not part of the bench. Gate-level runs of the new
+phase were not made.
