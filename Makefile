@@ -55,7 +55,7 @@ function:
 BENCH_LANES := 6 7 8
 BENCH_RUNS := groups errors skew resize contention core_reset axi_reset registers latency workload backlog recovery
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"][:-1]))') \
-  tb/zephyr_sgm_lanes_tb.sv
+  tb/sgm_packer_checks.sv tb/zephyr_sgm_lanes_tb.sv
 
 bench-lanes:
 	@failed=0; \

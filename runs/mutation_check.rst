@@ -343,3 +343,138 @@ The lines and branches left uncovered are an aligner's return from
 alignment to idle when its table has no member (``rtl/sgm_group_align.sv``,
 the ``ALIGN`` arm), which no run drives, and the saturated count of the
 resize coordinator's map-error event (``rtl/sgm_resize_coord.sv``).
+
+Round on the rare events
+------------------------
+
+This round took up the two uncovered lines and the four survivors of
+``ci-final``, on the RTL as released. The sign-off check takes at most
+twelve runs and the twelve are in use, so the stimulus went into existing
+runs.
+
+- End of the shadow window, the last phase of ``recovery``. Every lane but
+  lane 5 stops, and the active map holds only lane 4, in group 2, which
+  stays stopped, so a resize that moves lane 5 into group 1 commits at
+  target T and never completes. Lane 5 delivers frames T and T+1 to
+  client 1, restarts its stream, loses lock (one resynchronization) and
+  locks again at T+127. Group 1 delivers T+127, and from T+128 on the
+  frames fall under the active map, in which lane 5 is unmapped, so client
+  1 receives nothing more. This drives the aligner from ``ALIGN`` back to
+  ``IDLE`` with an empty table, which a copy of the RTL with a print on
+  that branch showed once, for group 1 at T+128, when the phase was first
+  written as a run of its own. ``STATUS`` stays committed with T. The
+  counters are cleared at the start of the phase, and ``RESYNCS`` and
+  ``FRAMES_LOST`` of lane 5 then read 1 and 2. The interface note now
+  states this outcome. The phase passes on the released RTL at 6, 7 and 8
+  lanes.
+- Map-error bursts, in the bench part of the functional ECO. Every lane
+  runs in step with nothing armed. Three lanes request a resize in one
+  frame, four in the next and every lane in the third, and a refused
+  ``ARM`` follows. Under the interface note each request is an error of its
+  own, so ``MAP_ERRORS`` reads 3, 7, 7+``LANES`` and 8+``LANES``. The note
+  now says outright that errors of several lanes in one cycle count one
+  each. The same print showed the coordinator's saturated count twice, at
+  four and six errors in one cycle.
+
+The RTL as released fails the bursts at 6, 7 and 8 lanes. The coordinator
+counts at most three map errors in a cycle (six lanes, with the bench's
+error limit raised, because an earlier ECO phase reaches the limit first):
+
+.. code-block:: text
+
+   FAIL recovery cycle 85096 (77387000): read of 084: 00000006, expected 00000007 (mask ffffffff)
+   FAIL recovery cycle 85438 (77698000): read of 084: 00000009, expected 0000000d (mask ffffffff)
+   FAIL recovery cycle 85534 (77785000): read of 084: 0000000a, expected 0000000e (mask ffffffff)
+
+The event from the coordinator to the register file is two bits wide and
+saturates at three, while a cycle can hold one error per lane and a refused
+action. Widening it to four bits, with no saturation, is the whole fix. It
+is part of the functional ECO, which is kept as a patch against the
+released RTL together with the phases that fail without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``recovery`` with the ECO phases, at 6, 7, 8 lanes
+     - Other eleven runs
+   * - As released
+     - fail, fail, fail
+     - pass
+   * - With the functional ECO
+     - pass, pass, pass
+     - pass
+
+Survivors
+^^^^^^^^^
+
+We found no test from the interface note for the two control survivors,
+and we think none exists.
+
+- ``respond_count`` inverted (mutant 107). In the netlist reading the
+  mutant inverts only the load enable of the read-data register, not the
+  response valid or the error bit. The AXI side samples a response in the
+  first of its two core cycles, so the mutant returns each register as it
+  was one core cycle before the original does. The interface note places a
+  read at "the core cycle in which the core takes the request" and gives no
+  cycle count from the AXI handshake to that cycle. A read that falls one
+  cycle earlier in every access meets the same rules, so no port sequence
+  allowed by the note tells the two apart. A test would need a fixed read
+  latency in the note, which we have not added.
+- ``bank_take[0]`` stuck at 1 (mutant 104). In the netlist reading this is
+  the load enable of bank 0's round-robin pointer, so the pointer returns
+  to client 0 after any cycle with no request for that bank. It decides
+  only which of several clients that request bank 0 in the same cycle
+  writes first. Each client's rows keep their order and none is lost, so
+  the change shows only in the interleaving of different clients' rows,
+  which the note leaves free. The latency limit applies only with no other
+  client on the bus.
+
+Copies of the RTL with each change made by hand passed the twelve sign-off
+runs at six lanes, and failed the map-error bursts only at the same reads
+as the released RTL, when the bursts were a run of their own. So the new
+stimulus does not catch them either.
+
+The packer's ``round_nonzero``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The term decides ``frame_abort`` only when a member that the packer has not
+yet taken in this round has a frame start at its head while the packer is
+active past round 0. We argue that this never happens.
+
+- The packer starts only when every member's head is the first word of
+  frame F. A member not marked ``behind`` in round r has then had exactly
+  r words taken, and the framer stores the 255 words of a good frame in a
+  row, so its head is word r of F unless something else removed items.
+- A flush of the lane, by the group itself or by any other group,
+  resynchronizes the group in the same cycle (R13), which clears the
+  packer. The flush reaches the lane storage one cycle later.
+- The lane's orphan pop and another group's discard take only items whose
+  frame the map gives to no group, or to the other group. The group reads
+  F by the map of F, and the map of F changes only by ``APPLY``, which
+  resynchronizes every group whose members change, or at the completion of
+  a resize, which needs every group with shadow members to have started T.
+
+The argument leans on the resize open items of the README (a group that
+realigns inside a resize, and the table of frame T that is one cycle late),
+so we check it rather than rely on it. ``tb/sgm_packer_checks.sv`` is bound
+into every packer in ``make bench-lanes`` and stops the run with an error
+when the term decides the abort. It stays out of the sign-off bench, whose
+mutants and gate runs use flat netlists with no packer to bind to. The
+twelve runs at 6, 7 and 8 lanes pass with the check in place, on the
+released RTL and on the RTL with the functional ECO and its phases. On a
+copy of the RTL whose group array never resynchronizes a reading group
+after another group's flush, the check fires in the recovery run:
+
+.. code-block:: text
+
+   %Error: sgm_packer_checks.sv:25: Assertion failed in zephyr_sgm_lanes_tb.dut.u_groups.g_group[2].u_packer
+     .u_mid_frame_check: mid-frame check: members 000100 start a frame in round 238
+
+That is the R12 case, where lane 2 is flushed while group 2 reads its
+frame T-1. No bounded proof was run, so the term stays a survivor of the
+sign-off check, answered by the argument and the bench check.
+
+The sign-off check itself was not run in this round. The window phase is
+now part of ``recovery``, which the sign-off bench runs, so the coverage
+figure for the aligner's return to idle may move. It has not been measured.
