@@ -246,6 +246,24 @@ frame of a flushed lane and not yet finished it loses the rest of that frame
 and is resynchronized too, in the cycle of the flush. Each resynchronization is counted in
 ``RESYNCS`` and sets the ``RESYNC`` interrupt bit.
 
+The members that a group aligns on are those that the map of each frame
+gives it. A group that is resynchronized during a resize, before it has
+started frame ``T``, still waits for a lane that leaves it for that lane's
+frames before ``T``, but from frame ``T`` on it waits only for its members
+under the shadow map. It never waits for the head of a lane that has left,
+whether that lane is idle or busy in its new group, so its remaining members
+store no more words than their skew needs.
+
+A group that has not started a frame of a flushed lane keeps its partly
+filled row and is not resynchronized. It drops that frame, because the lane
+no longer delivers it, and goes on with the next frame that all its members
+have. A start is only decided against a flush to within two cycles: when the
+last member's first payload word of the frame reaches its lane port no more
+than two cycles before or after the flush (the overflowing word, or the
+overhead position at which lock is lost), the group may take either one
+first. Only ``RESYNCS`` and the partly filled row show which, and in both
+cases the flush costs the group no frame after the one that it breaks.
+
 Client bus
 ----------
 
@@ -478,8 +496,9 @@ member indices of its enabled lanes are exactly 0 to ``M-1``.
   change nothing, until the resize completes or is cancelled.
 
 Each refused action, and each resize error below, counts once in
-``MAP_ERRORS`` and sets ``MAP_ERROR``. A refused shadow write is answered
-SLVERR and is not counted.
+``MAP_ERRORS`` and sets ``MAP_ERROR``. Errors of several lanes in one cycle
+count one each. A refused shadow write is answered SLVERR and is not
+counted.
 
 Resize
 ^^^^^^
@@ -497,7 +516,10 @@ lane's shadow entry. A lane that leaves every group announces with any
   ``T`` in ``STATUS``.
 - From the commit on, every frame with MFC ``T`` or later (within 127 frames
   after ``T``) uses the shadow map, for the overhead check and for grouping,
-  and earlier frames use the active map.
+  and earlier frames use the active map. A resize still committed at frame
+  ``T+128`` therefore groups that frame and the later ones by the active map
+  again, and a group with members only in the shadow map receives nothing
+  from them.
 - A group stops using the old map once its old members have finished frame
   ``T-1``, and starts under the new map with frame ``T``. A lane that
   changes group is read by its old group up to frame ``T-1`` and by its new
@@ -508,6 +530,21 @@ lane's shadow entry. A lane that leaves every group announces with any
   frame ``T`` (or is unmapped in both maps) and every group has started
   frame ``T``. The shadow map is then the active map, ``ARMED`` and
   ``COMMITTED`` clear and ``RESIZE_DONE`` is set.
+- A group that drops frame ``T`` has started it for this rule. It drops the
+  frame once every member has reached frame ``T`` and one of them has lost
+  it, or once a member has passed frame ``T``. A group that aligns on a
+  later frame has started frame ``T`` as well.
+
+A frame ``T`` lost by a member therefore does not hold the resize back until
+the group's next delivered frame, and a resize never stays committed because
+a frame was lost, even while traffic pauses after frame ``T``. When the
+dropping group is the last to meet the rule, ``ARMED`` and ``COMMITTED``
+clear, ``ACTIVE_MAP`` reads the new map and ``RESIZE_DONE`` is set once it
+has dropped frame ``T``, within frame ``T`` of its members. The client bus
+does not depend on when the resize completes. The dropping group's stream
+carries its frames up to ``T-1`` from its old members and then its next
+delivered frame (normally ``T+1``) from its new members, with no word of
+frame ``T`` and no padding.
 
 These are resize errors. Each cancels an armed resize that has not committed
 and changes no map:
