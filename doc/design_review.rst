@@ -248,7 +248,12 @@ A second reading of the plan raised five more cases. Two held and were
 fixed, and a sixth (R6) came up while answering the mutation check. The other three are settled by the interface note as it stood, and
 the bench run ``recovery`` shows each of them on the design. Rows R7 to R13
 came later, as directed tests of the resynchronization and resize rules and
-of a surviving mutant.
+of a surviving mutant. Rows R14 to R19 answer the open items of the release:
+differences between the model and the RTL found by reading, and logic that
+no run drove. Three of them (R14, R16 and R18) fail on the released RTL.
+Their fix is the functional ECO in ``eco/``, a patch against the released
+RTL that also adds the ``recovery`` phases that fail without it, so the RTL
+and the bench here stay as released.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +324,8 @@ of a surviving mutant.
        has started frame T. The model and the RTL follow this rule, and the
        aligner adds the active members only until it reads frame T. The run
        passes at 6, 7 and 8 lanes.
-     - Run ``recovery``, third phase from the end: lane 2 moves from
-       client 4 to client 1 while it leads client 1 by 48 words, lane 4
+     - Run ``recovery``, third phase with the lanes in step: lane 2 moves
+       from client 4 to client 1 while it leads client 1 by 48 words, lane 4
        overflows in frame T after client 4 has started it, and lane 5
        (client 6) hunts after losing frames T-1 and T, so the resize stays
        committed. At six lanes client 1 lost frame 0x74 from its row 5534
@@ -371,8 +376,9 @@ of a surviving mutant.
        stored on the lane, whichever group it is for, and that a group that
        has started a frame of a flushed lane and not finished it loses the
        rest of that frame and is resynchronized too. The model follows it.
-     - Run ``recovery``, phase before last: lane 2 moves from client 2 to
-       client 5 while it runs 48 words behind the other lanes, and lane 5
+     - Run ``recovery``, fourth phase with the lanes in step: lane 2 moves
+       from client 2 to client 5 while it runs 48 words behind the other
+       lanes, and lane 5
        joins client 5 and loses lock at its overhead of T, 18 words before
        lane 2's. Client 2 delivers only the first part of frame T-1 and
        ``RESYNCS`` rises by two. Lane 2 also loses frame T at the overhead,
@@ -391,8 +397,8 @@ of a surviving mutant.
        resynchronize in the cycle of the flush. A group whose member is
        flushed by another group waits one cycle before it starts a frame,
        as it does after its own flush.
-     - Run ``recovery``, last phase: the R12 phase again with frame T of
-       lane 2 good. Client 2 delivers the first part of frame T-1 and then
+     - Run ``recovery``, fifth phase with the lanes in step: the R12 phase
+       again with frame T of lane 2 good. Client 2 delivers the first part of frame T-1 and then
        frames T+1 and T+2 from lane 1. Client 5 waits for lane 5 to lock
        again at T+1, so lane 2 stores its frame T and overflows once, and
        client 5 drops frame T and delivers T+1 and T+2 from all four
@@ -400,6 +406,136 @@ of a surviving mutant.
        ``FRAMES_LOST`` of lane 5 by two and ``IRQ_STATUS`` reads 0xB5.
        Before the fix the run failed at 6, 7 and 8 lanes with no overflow,
        one resynchronization fewer and ``IRQ_STATUS`` at 0xA5.
+   * - R14
+     - A resize moves a lane between groups at frame T, and a group with
+       members in the new map drops frame T because one of its members lost
+       it at the overhead (bad CRC, missing ``lane_sof`` or wrong MFC). The
+       model counts the group as started once it drops T, while the
+       coordinator counts only a group that starts delivering a frame at or
+       after T. The resize stays committed until the group starts T+1,
+       about one frame later, and for as long as traffic pauses after
+       frame T.
+     - medium
+     - The interface note now states that a group that drops frame T, or
+       aligns on a later frame, has started it for the completion rule, so
+       the resize completes within frame T. The model already followed
+       this. The fix is the functional ECO in ``eco/``: each aligner
+       reports a group that aligns on a frame after the committed target,
+       and the group array ORs that into the started flags that the
+       coordinator registers. No register is added.
+     - The functional ECO's phases of run ``recovery``, four in a row: the
+       new group drops T of the moving lane (CRC) and of a staying member
+       (MFC, with a pause of 1,200 cycles early in T), and the old group
+       drops T of a staying member (missing ``lane_sof``, and CRC with the
+       pause). Each reads ``STATUS``, ``IRQ_STATUS``, ``ACTIVE_MAP`` and
+       ``irq`` within frame T and again after T+2. On the released RTL each
+       phase gives four errors at 6 and 7 lanes. Within frame T ``STATUS``
+       still reads committed (0x3fe603 at six lanes in the first phase),
+       ``RESIZE_DONE`` is clear, ``ACTIVE_MAP`` holds the old entry and
+       ``irq`` is low, during the pauses too. The reads after T+2 are
+       correct. With the ECO every run passes at 6, 7 and 8 lanes.
+   * - R15
+     - The aligner's member table follows its target one cycle late, so in
+       the cycle after a group reaches frame T of a resize it still holds
+       the map of T-1. A word of a lane that joins the group at T, arriving
+       in that cycle, could be judged against the old map.
+     - low
+     - None needed. The group starts a frame only on a table built from its
+       current target, so the word is stored and delivered in frame T from
+       the new members. The late table also sets the lanes that a
+       resynchronization in that cycle flushes, and the lanes whose flush by
+       another group holds the group for a cycle. The first acts as a
+       resynchronization one cycle before the switch, which the interface
+       note allows. The second was worked through by reading only, with no
+       run.
+     - Run ``recovery``, the seven phases before the last: lane 0 moves
+       from client 1 to client 4, whose only member ends frame T-1, and
+       lane 0's first word of T reaches the block -2 to 4 cycles after that
+       member's last word of T-1. At offset 1 it reaches the aligner in the
+       cycle of the late table. Frames T-1, T and T+1 of both clients are
+       delivered whole. The phases pass on the released RTL at 6, 7 and 8
+       lanes.
+   * - R16
+     - Resize requests from four or more lanes reach the coordinator in one
+       cycle (every lane in step, nothing armed). Each is a resize error,
+       but the event to the register file is two bits wide and saturates
+       at three, so ``MAP_ERRORS`` loses the rest.
+     - medium
+     - The interface note now says that errors of several lanes in one
+       cycle count one each. The fix is the functional ECO in ``eco/``: the
+       map-error event from the coordinator to the register file is four
+       bits wide and carries the whole count of the cycle.
+     - The functional ECO's phase of run ``recovery`` after the frame T
+       drops: bursts of 3, 4 and ``LANES`` requests, then a refused
+       ``ARM``, with ``MAP_ERRORS`` read after each. On the released RTL
+       the reads give 3, 6, 9 and 10 at six lanes where 3, 7, 13 and 14 are
+       due, and 3, 6, 9 and 10 against 3, 7, 14 and 15 at seven lanes. With
+       the ECO every run passes at 6, 7 and 8 lanes.
+   * - R17
+     - A resize that cannot complete (a mapped lane stopped before T) stays
+       committed while a lane that joins an empty group reaches frame
+       T+128. That frame falls under the active map, in which the lane is
+       unmapped, and the group's table of it is empty.
+     - low
+     - None needed. The aligner returns from alignment to idle and client 1
+       receives nothing from T+128 on. The interface note now states the
+       outcome.
+     - Run ``recovery``, last phase: client 1 gets frames T, T+1 and T+127
+       only, and ``STATUS`` stays committed. After the counters are cleared
+       at the start of the phase, ``RESYNCS`` reads 1 and ``FRAMES_LOST``
+       of lane 5 reads 2. The phase passes on the released RTL at 6, 7 and
+       8 lanes.
+   * - R18
+     - Lane x moves from group a to group b at frame T, and a is
+       resynchronized before it starts T. In its idle state the aligner
+       waits until every member of the active map has a head and takes its
+       first target from the lowest of them, so a waits on x, whose heads
+       now belong to b. While x is idle a never starts again, its remaining
+       members overflow once a frame and the resize never completes.
+     - high
+     - The interface note now states that a group aligns on the members
+       that the map of each frame gives it, and never waits on the head of
+       a lane that has left. The model already followed it. The fix is the
+       functional ECO in ``eco/``: in the idle state a member that leaves
+       in the committed resize is left out of the readiness check and of
+       the first target. The target table still holds that lane for frames
+       before T. No register is added.
+     - Run ``recovery``, the phase after the three of R19: lane 0 leaves
+       client 1 for the empty client 2, and lane 2 of client 1 loses lock
+       at its overhead of T-1, 21 words behind lanes 0 and 1. With lane 0
+       busy in client 2 the released RTL passes at 6, 7 and 8 lanes. The
+       functional ECO adds the phase again with lane 0 idle for 1,400
+       cycles after its overhead of T. The released RTL fails that phase
+       at 6, 7 and 8 lanes: ``STATUS`` still committed after T+1,
+       ``IRQ_STATUS`` 0x35 against 0xA5, lane 0's ``ACTIVE_MAP`` still the
+       old entry, ``RESYNCS`` three higher, ``OVERFLOWS`` of lane 1 two
+       against none, and client 1 out of step for the rest of the run. The
+       bench stops at its limit of 20 errors within this phase, so the R14
+       and R16 counts above come from a copy of the bench with the limit
+       raised. With the ECO every run passes at 6, 7 and 8 lanes.
+   * - R19
+     - The one-cycle hold of R13 had no check. Without it, a group whose
+       member another group flushes starts a frame on that member's head in
+       the cycle of the flush. The flush then takes the rest of the frame,
+       and the group is resynchronized only when the lane's next frame
+       reaches it, which discards that frame too.
+     - low
+     - None needed in the design. The interface note now states that a
+       group that has not started a frame of a flushed lane drops that
+       frame and keeps its row, and that a start and a flush within two
+       cycles of each other may be taken in either order, with no frame
+       lost after the broken one.
+     - Run ``recovery``, the three phases after R13's: lane 2 leaves client
+       1 for the empty client 3, lane 0 loses lock at its overhead of T-1,
+       and lane 1 loses lock at its overhead of T while client 1 waits to
+       realign. Lane 2's first word of T reaches its port 3 and 1 cycles
+       before the flush and in its cycle. Client 3 must deliver T+1 and T+2
+       whole, and the resize must complete. The phases pass on the released
+       RTL at 6, 7 and 8 lanes. A copy of the design with the hold taken
+       out failed the phase at one cycle before at six lanes when the
+       phases were a run of their own (client 3 resumed at T+2, ``STATUS``
+       stayed committed and lane 2's ``ACTIVE_MAP`` kept the old entry).
+       That copy was not run on ``recovery``.
 
 The three cases that did not hold:
 

@@ -42,6 +42,14 @@ DRAIN_CASES = ((40, 0b0111, 0b1100, 117), (44, 0b0111, 0b0011, 131), (44, 0b1101
                (48, 0b0111, 0b0011, 146), (48, 0b1011, 0b1100, 145))
 DRAIN_STALL = 7
 SPILL_PAUSE = 240                      # 180 words at three in four, well past the 128-word storage
+# Lane 2's first word of T from lane 1's overhead of T, in cycles, across the window
+# in which the flush and the start may be taken in either order
+HOLD_OFFSETS = (-3, -1, 0)
+# Offsets of a joining member's first word of T from the last word of T-1
+# that ends its new group's frame. The member table follows the group's
+# switch to T one cycle late, and at offset 1 the word reaches the aligner
+# in that cycle, as the design stands.
+TARGET_WORD_SHIFTS = (-2, -1, 0, 1, 2, 3, 4)
 
 # Map steps on lanes 0 to 5, each APPLY changing some groups and leaving others
 APPLY_SEQUENCE = (
@@ -1287,6 +1295,7 @@ class RecoveryScenario(Scenario):
         super().__init__(name, lanes)
         self.expectations = []
         self.overflows = 0
+        self.marks = [0]
 
     def expect_read(self, cycle, address, value, mask=0xFFFFFFFF):
         cycle = self.read(cycle, address)
@@ -1305,6 +1314,20 @@ class RecoveryScenario(Scenario):
 
     def expect_stream(self, check):
         self.expectations.append(("stream", check))
+
+    def mark(self, cycle):
+        # Client rows from `cycle` on are judged only by the checks added after the mark
+        self.marks.append(cycle)
+
+    def window(self):
+        """Cycles of the client rows that the checks added now judge, from the last mark to the next."""
+        index = len(self.marks) - 1
+        return lambda: (self.marks[index], self.marks[index + 1] if index + 1 < len(self.marks) else None)
+
+    def clear_counters(self, cycle):
+        # Overflows planned before the clear no longer show in the final counts
+        self.overflows = 0
+        return self.control(cycle, model.CONTROL_CLEAR)
 
     def unmet(self, result):
         problems = []
@@ -1325,12 +1348,19 @@ class RecoveryScenario(Scenario):
         return problems
 
 
-def delivered_frames(rows):
-    """Each stretch of one client's rows between core resets, as {mfc: [members, first word, words]}."""
+def delivered_frames(rows, window=(0, None)):
+    """Each stretch of one client's rows between core resets, as {mfc: [members, first word, words]}.
+
+    Only rows sent within `window` (first cycle, end cycle or None) count, so
+    that a frame number used again after the MFC wraps is judged apart.
+    """
+    since, until = window
     stretches = [{}]
     for row in rows:
         if row[0] == "reset":
             stretches.append({})
+            continue
+        if row[0] < since or (until is not None and row[0] >= until):
             continue
         for lane, mfc, index, members in row[1]:
             word = index * len(members) + members.index(lane)
@@ -1342,9 +1372,10 @@ def delivered_frames(rows):
 def expect_frames(scenario, group, stretch, members, whole, dropped=()):
     """Frames `whole` of `group` delivered complete by `members`, frames `dropped` not at all."""
     lanes = list(members)
+    window = scenario.window()
 
     def check(result):
-        stretches = delivered_frames(result.rows[group])
+        stretches = delivered_frames(result.rows[group], window())
         if stretch >= len(stretches):
             return [f"client {group}: no rows after core reset {stretch}"]
         frames = stretches[stretch]
@@ -1363,8 +1394,10 @@ def expect_frames(scenario, group, stretch, members, whole, dropped=()):
 
 
 def expect_first_frame(scenario, group, stretch, mfc):
+    window = scenario.window()
+
     def check(result):
-        stretches = delivered_frames(result.rows[group])
+        stretches = delivered_frames(result.rows[group], window())
         frames = list(stretches[stretch]) if stretch < len(stretches) else []
         if not frames or frames[0] != mfc & 0xFF:
             return [f"client {group}: first frame after core reset {stretch} is "
@@ -1966,8 +1999,10 @@ def expect_broken_frame(scenario, group, stretch, mfc, whole=False):
 
     The part of the row that is filled at a resynchronization is discarded.
     """
+    window = scenario.window()
+
     def check(result):
-        frames = delivered_frames(result.rows[group])[stretch]
+        frames = delivered_frames(result.rows[group], window())[stretch]
         record = frames.get(mfc & 0xFF)
         limit = model.PAYLOAD_WORDS * len(record[0]) + (1 if whole else 0) if record else 0
         problems = []
@@ -2069,6 +2104,304 @@ def flush_in_mid_frame_case(scenario, cycle, layout, stretch, start, target_good
     return max(cycle, max(overheads_of(scenario, target + 3, until)) + 100), shadow
 
 
+# RECOVERY CASES ON REALIGNMENT AND FRAME T
+
+def counter_reads(scenario, cycle, addresses, until):
+    """Reads each counter where no overhead falls near it. Returns the cycle and {address: op index}."""
+    indices = {}
+    for address in addresses:
+        cycle = scenario.read(quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until), address)
+        indices[address] = len(scenario.ops) - 1
+    return cycle, indices
+
+
+def expect_increases(scenario, before, after, increases):
+    def check(result):
+        problems = []
+        for address, increase in increases.items():
+            change = (result.reads[after[address]][0] - result.reads[before[address]][0]) & 0xFFFF
+            if change != increase:
+                problems.append(f"counter {address:#05x} rose by {change}, expected {increase}")
+        return problems
+
+    scenario.expect_stream(check)
+
+
+def with_wide_lanes(scenario, groups):
+    groups = {group: list(members) for group, members in groups.items()}
+    if scenario.lanes > 6:
+        groups[7] = list(range(6, scenario.lanes))
+    return groups
+
+
+def held_start_case(scenario, cycle, stretch, start, offset):
+    """Group 1 flushes lane 2, which is leaving it for the empty group 3, as group 3 is about to start frame T.
+
+    Lane 0 loses lock at its overhead of T-1, which resynchronizes group 1.
+    While group 1 waits to realign, lane 1 loses lock at its overhead of T,
+    and lane 2's first payload word of T reaches its port `offset` cycles
+    after that. Group 1 has not started frame T, so its flush takes lane 2.
+    Group 3 loses frame T, whether it takes its start before the flush or
+    after it, and must deliver T+1 and T+2 whole.
+    """
+    scenario.mark(cycle)
+    old, new, moving, first_lost, second_lost = 1, 3, 2, 0, 1
+    active = with_wide_lanes(scenario, {old: [0, 1, 2], 4: [3, 4], 6: [5]})
+    shadow = with_wide_lanes(scenario, {old: [0, 1], new: [moving], 4: [3, 4], 6: [5]})
+    until = cycle + 342 * 16
+
+    cycle = in_step(scenario, quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until), start)
+    cycle = applied = scenario.reconfigure(cycle, active)
+    increases = {lane_counter(moving, "overflow"): 0, lane_counter(moving, "lost"): 0}
+    increases.update({lane_counter(lane, "lost"): 2 for lane in (first_lost, second_lost)})
+    cycle, before = counter_reads(scenario, cycle + 40, increases, until)
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+    # Lane 1 falls just behind lane 2, so that its overhead of T meets lane 2's first word of T
+    begin = quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until)
+    arm, after = arm_with_read(scenario, begin + 16, shadow, until)
+    announced = next_frame(scenario, moving, after + 2 * AXI_SPACING, until)
+
+    # Frame T-4 must start after APPLY, and the frame boundary moves by one
+    # word each frame, so a later target may be needed
+    lag = None
+    for target in range(announced + 3, announced + 6):
+        target &= 0xFF
+        if overhead_cycle(scenario, moving, (target - 4) & 0xFF, until) < applied:
+            continue
+        for pause in range(0, 16):
+            trial = copy.copy(scenario)
+            trial.ops = list(scenario.ops)
+            trial.patterns = list(scenario.patterns)
+            trial.pause(begin, begin + pause, [second_lost])
+            loss = overhead_cycle(trial, second_lost, target, until)
+            if word_cycle(trial, moving, target, 0, until) - loss == offset:
+                lag = pause
+                break
+        if lag is not None:
+            break
+    if lag is None:
+        raise model.ScenarioError(f"recovery: no pause of lane {second_lost} gives an offset of {offset}")
+    scenario.pause(begin, begin + lag, [second_lost])
+    scenario.announce(arm, moving, target - 3, target - 1, target, new, 0)
+    scenario.header(arm, moving, new, 0, from_mfc=target)
+    scenario.corrupt(arm, first_lost, target - 2, model.CORRUPT_CRC, count=2)
+    scenario.corrupt(arm, second_lost, target - 1, model.CORRUPT_CRC, count=2)
+
+    done = quiet_cycle(scenario, max(overheads_of(scenario, target + 1, until)) + 60, until=until)
+    reads = [(model.REG_STATUS, 0, 0x3), (model.REG_IRQ_STATUS, 0xA5, 0xFF),
+             (model.REG_ACTIVE_MAP + 4 * moving, map_entry(new, 0), 0xFFFFFFFF)]
+    cycle = quiet_reads(scenario, done, reads)
+    cycle, later = counter_reads(scenario, cycle, increases, until)
+    expect_increases(scenario, before, later, increases)
+
+    expect_frames(scenario, old, stretch, active[old], [target - 4], [target - 2, target - 1, target])
+    expect_frames(scenario, old, stretch, shadow[old], [target + 1, target + 2])
+    expect_frames(scenario, new, stretch, [moving], [target + 1, target + 2], [target])
+
+    # RESYNCS is two or three, as the start of T is taken after or before the
+    # flush, so the counters are cleared with every lane idle and the rows drained
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+    begin = max(cycle, max(overheads_of(scenario, target + 3, until)) + 100)
+    begin += -begin % 4
+    scenario.pause(begin, begin + 120)
+    scenario.clear_counters(begin + 40)
+    return begin + 120
+
+
+def departed_lane_case(scenario, cycle, stretch, start):
+    """Lane 0, the last member of group 1, moves to the empty group 2, and group 1 resynchronizes before frame T.
+
+    Lane 2 runs 21 words behind lanes 0 and 1 and loses lock at its overhead
+    of T-1, so group 1 is resynchronized while lanes 0 and 1 are in mid-frame
+    and every member discards the rest of T-1. Group 1 must realign on frame
+    T with lanes 1 and 2 alone.
+    """
+    scenario.mark(cycle)
+    old, new, moving, lost = 1, 2, 0, 2
+    active = with_wide_lanes(scenario, {old: [1, 2, 0], 4: [3, 4], 6: [5]})
+    shadow = with_wide_lanes(scenario, {old: [1, 2], new: [moving], 4: [3, 4], 6: [5]})
+    until = cycle + 342 * 20
+
+    cycle = in_step(scenario, quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until), start)
+    cycle = scenario.reconfigure(cycle, active)
+    increases = {model.REG_RESYNCS: 1, lane_counter(lost, "lost"): 2, lane_counter(lost, "crc"): 2}
+    increases.update({lane_counter(lane, "overflow"): 0 for lane in range(3)})
+    cycle, before = counter_reads(scenario, cycle + 40, increases, until)
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+    begin = quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until)
+    scenario.pause(begin, begin + 28, [lost])
+    arm, after = arm_with_read(scenario, begin + 28, shadow, until)
+    target = (next_frame(scenario, moving, after + 2 * AXI_SPACING, until) + 3) & 0xFF
+    scenario.announce(arm, moving, target - 3, target - 1, target, new, 0)
+    scenario.header(arm, moving, new, 0, from_mfc=target)
+    scenario.corrupt(arm, lost, target - 2, model.CORRUPT_CRC, count=2)
+
+    loss = overhead_cycle(scenario, lost, (target - 1) & 0xFF, until)
+    if not overhead_cycle(scenario, moving, (target - 1) & 0xFF, until) + 16 < loss \
+            < overhead_cycle(scenario, moving, target, until) - 200:
+        raise model.ScenarioError(f"recovery: loss of lock at {loss} is not early in frame {target - 1:#04x}")
+
+    done = quiet_cycle(scenario, max(overheads_of(scenario, target + 1, until)[1:3]) + 60, until=until)
+    reads = [(model.REG_STATUS, 0, 0x3), (model.REG_IRQ_STATUS, 0xA5, 0xFF),
+             (model.REG_ACTIVE_MAP + 4 * moving, map_entry(new, 0), 0xFFFFFFFF),
+             (model.REG_ACTIVE_MAP + 4 * 1, map_entry(old, 0), 0xFFFFFFFF)]
+    cycle = quiet_reads(scenario, done, reads)
+    cycle, later = counter_reads(scenario, cycle, increases, until)
+    expect_increases(scenario, before, later, increases)
+
+    expect_frames(scenario, old, stretch, active[old], [target - 4], [target - 2, target - 1])
+    expect_frames(scenario, old, stretch, shadow[old], [target, target + 1, target + 2])
+    expect_frames(scenario, new, stretch, [moving], [target, target + 1])
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+    end = max(overheads_of(scenario, target + 3, until)) + 100
+    return max(cycle, end)
+
+
+def switch_layouts(lanes):
+    """Lane 0, last member of group 1, moves to group 4 as its second member."""
+    active = {1: [1, 0], 4: [3], 6: [4, 5, 2]}
+    shadow = {1: [1], 4: [3, 0], 6: [4, 5, 2]}
+    if lanes > 6:
+        active[7] = shadow[7] = list(range(6, lanes))
+    return active, shadow
+
+
+def switch_offsets(scenario, target, until):
+    """Cycle of lane 3's last word of frame T-1, and of lane 0's first payload word of T."""
+    last = word_cycle(scenario, 3, target - 1, model.PAYLOAD_WORDS - 1, until)
+    first = word_cycle(scenario, 0, target, 0, until)
+    return last, first
+
+
+def target_word_case(scenario, cycle, stretch, start, shift):
+    """Lane 0's first word of frame T reaches the block `shift` cycles after lane 3's last word of T-1.
+
+    Lane 3 alone makes up group 4 until frame T-1, and lane 0 joins it at T.
+    Group 4 reaches frame T with lane 3's last word of T-1, and its member
+    table changes to the new map a little later. Lane 0's first word of T
+    belongs to group 4 whenever it arrives, so group 4 delivers frame T
+    whole from both members, and group 1 delivers frame T-1 whole from
+    both of its members and T from lane 1.
+    """
+    scenario.mark(cycle)
+    lanes = scenario.lanes
+    active, shadow = switch_layouts(lanes)
+    old, new, moving, pushed = 1, 4, 0, 3
+    until = cycle + 342 * 12
+
+    cycle = in_step(scenario, quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until), start)
+    cycle = scenario.reconfigure(cycle, active)
+    cycle = scenario.write(cycle + 40, model.REG_IRQ_STATUS, 0xFF)
+    arm, after = arm_with_read(scenario, cycle, shadow, until)
+    announced = next_frame(scenario, moving, after + 2 * AXI_SPACING, until)
+
+    # Lane 0 or lane 3 pauses in frame T-2 to set the offset. The frame
+    # boundary moves by one word each frame, so a later target may be needed.
+    found = None
+    for target in range(announced + 2, announced + 5):
+        target &= 0xFF
+        begin = max(overheads_of(scenario, target - 2, until)) + 40
+        for lag in range(16):
+            for lane in (moving, pushed):
+                trial = list(scenario.ops)
+                if lag:
+                    scenario.pause(begin, begin + lag, [lane])
+                last, first = switch_offsets(scenario, target, until)
+                if first - last == shift:
+                    found = target
+                    break
+                scenario.ops = trial
+            if found is not None:
+                break
+        if found is not None:
+            break
+    if found is None:
+        raise model.ScenarioError(f"recovery: no pause gives lane {moving}'s first word {shift} cycles on")
+    scenario.announce(arm, moving, announced, target - 1, target, new, 1)
+    scenario.header(arm, moving, new, 1, from_mfc=target)
+
+    done = quiet_cycle(scenario, max(overheads_of(scenario, target + 1, until)) + 60, until=until)
+    reads = [(model.REG_STATUS, 0, 0x3), (model.REG_IRQ_STATUS, 0x80, 0xFF),
+             (model.REG_ACTIVE_MAP + 4 * moving, map_entry(new, 1), 0xFFFFFFFF)]
+    cycle = quiet_reads(scenario, done, reads)
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+
+    expect_frames(scenario, new, stretch, active[new], [target - 1])
+    expect_frames(scenario, new, stretch, shadow[new], [target, target + 1])
+    expect_frames(scenario, old, stretch, active[old], [target - 1])
+    expect_frames(scenario, old, stretch, shadow[old], [target, target + 1])
+    return max(cycle, max(overheads_of(scenario, target + 2, until)) + 100)
+
+
+def window_end_case(scenario, cycle):
+    """A group with members only in the shadow map reaches frame T+128 of a resize that cannot complete.
+
+    Every lane but lane 5 stops, and the active map is cleared but for lane 4
+    in group 2. Lane 4 stays stopped, so the resize stays committed. Lane 5
+    joins group 1 at T, and after frame T+1 it restarts its stream so that
+    it loses lock and locks again at T+127. From T+128 on its frames fall
+    under the active map, where it is unmapped, so client 1 gets nothing
+    more and group 1 waits for frame T again. The resize never completes,
+    so this case ends the run.
+    """
+    lanes = scenario.lanes
+    lone, joining, group = 4, 5, 1
+    until = cycle + 342 * 12
+    cycle = quiet_cycle(scenario, max(cycle, scenario.axi_free), until=until)
+    for lane in range(lanes):
+        if lane != joining:
+            scenario.lane(cycle, model.OP_STOP, lane)
+    cycle = scenario.shadow(cycle, {2: [lone]})
+    cycle = scenario.control(cycle, model.CONTROL_APPLY)
+    cycle = scenario.clear_counters(cycle + 40)
+    cycle = scenario.write(cycle, model.REG_IRQ_STATUS, 0xFF)
+    cycle = scenario.shadow_changes(cycle, {2: [lone], group: [joining]})
+    scenario.header(cycle, joining, group, 0)
+    arm = scenario.control(quiet_cycle(scenario, cycle, until=until), model.CONTROL_ARM)
+    scenario.mark(arm)
+    span = scenario.window()
+    after = scenario.expect_read(arm, model.REG_STATUS, 0x1, 0x3)
+    target = (next_frame(scenario, joining, after + 2 * AXI_SPACING, until) + 1) & 0xFF
+    scenario.announce(arm, joining, target - 1, target - 1, target, group, 0)
+    committed = quiet_cycle(scenario, overhead_cycle(scenario, joining, (target - 1) & 0xFF, until) + 40,
+                            until=until)
+    cycle = scenario.expect_read(committed, model.REG_STATUS, 0x3 | (target << 8), 0xFF03)
+
+    # Lane 5 stops after frame T+1 and restarts at T+125
+    stop = word_cycle(scenario, joining, target + 1, model.PAYLOAD_WORDS - 1, until) + 1
+    scenario.lane(stop, model.OP_STOP, joining)
+    scenario.start(stop + 40, joining, (target + 125) & 0xFF)
+    until = stop + 342 * 8
+    frames = timeline(scenario.ops, lanes, until)[joining]
+    for mfc in (target + 127, target + 130):
+        if frames.get(mfc & 0xFF, [None])[0] is None:
+            raise model.ScenarioError(f"recovery: lane {joining} has no frame {mfc & 0xFF:#04x}")
+    done = frames[(target + 130) & 0xFF][0] + 40
+    reads = [(model.REG_STATUS, 0x3 | (target << 8), 0xFF03),
+             (model.REG_RESYNCS, 1, 0xFFFFFFFF),
+             (model.REG_MAP_ERRORS, 0, 0xFFFFFFFF),
+             (lane_counter(joining, "lost"), 2, 0xFFFFFFFF),
+             (model.REG_ACTIVE_MAP + 4 * joining, 0, 0xFFFFFFFF),
+             (model.REG_IRQ_STATUS, 0x26, 0xFF)]
+    cycle = quiet_reads(scenario, done, reads)
+    cycle = scenario.read(cycle, model.REG_ROWS + 4 * group)
+
+    def window(result):
+        delivered = delivered_frames(result.rows[group], span())[-1]
+        expected = [target & 0xFF, (target + 1) & 0xFF, (target + 127) & 0xFF]
+        problems = []
+        if list(delivered) != expected:
+            problems.append(f"client {group} frames {[hex(mfc) for mfc in delivered]}, expected {expected}")
+        elif delivered[target & 0xFF][2] != model.PAYLOAD_WORDS or delivered[(target + 127) & 0xFF][1] != 0:
+            problems.append(f"client {group} frames {delivered}")
+        return problems
+
+    scenario.expect_stream(window)
+    return cycle
+
+
 def run_recovery(lanes):
     scenario = RecoveryScenario("recovery", lanes)
     layouts = recovery_layouts(lanes)
@@ -2099,6 +2432,14 @@ def run_recovery(lanes):
     cycle, layout = spill_after_switch_case(scenario, cycle, layout, 2, start)
     cycle, layout = flush_in_mid_frame_case(scenario, cycle, layout, 2, start)
     cycle, layout = flush_in_mid_frame_case(scenario, cycle, layout, 2, start, target_good=True)
+
+    # Realignment around a departing lane, and the switch of a group to frame T
+    for offset in HOLD_OFFSETS:
+        cycle = held_start_case(scenario, cycle, 2, start, offset)
+    cycle = departed_lane_case(scenario, cycle, 2, start)
+    for shift in TARGET_WORD_SHIFTS:
+        cycle = target_word_case(scenario, cycle, 2, start, shift)
+    cycle = window_end_case(scenario, cycle)
     scenario.stop_and_finish(cycle)
     return scenario
 
