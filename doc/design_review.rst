@@ -429,7 +429,7 @@ and the bench here stay as released.
        drops T of a staying member (missing ``lane_sof``, and CRC with the
        pause). Each reads ``STATUS``, ``IRQ_STATUS``, ``ACTIVE_MAP`` and
        ``irq`` within frame T and again after T+2. On the released RTL each
-       phase gives four errors at 6 and 7 lanes. Within frame T ``STATUS``
+       phase gives four errors at 6, 7 and 8 lanes. Within frame T ``STATUS``
        still reads committed (0x3fe603 at six lanes in the first phase),
        ``RESIZE_DONE`` is clear, ``ACTIVE_MAP`` holds the old entry and
        ``irq`` is low, during the pauses too. The reads after T+2 are
@@ -469,7 +469,8 @@ and the bench here stay as released.
        drops: bursts of 3, 4 and ``LANES`` requests, then a refused
        ``ARM``, with ``MAP_ERRORS`` read after each. On the released RTL
        the reads give 3, 6, 9 and 10 at six lanes where 3, 7, 13 and 14 are
-       due, and 3, 6, 9 and 10 against 3, 7, 14 and 15 at seven lanes. With
+       due, and 3, 6, 9 and 10 against 3, 7, 7+``LANES`` and 8+``LANES`` at
+       seven and eight lanes. With
        the ECO every run passes at 6, 7 and 8 lanes.
    * - R17
      - A resize that cannot complete (a mapped lane stopped before T) stays
@@ -509,7 +510,8 @@ and the bench here stay as released.
        at 6, 7 and 8 lanes: ``STATUS`` still committed after T+1,
        ``IRQ_STATUS`` 0x35 against 0xA5, lane 0's ``ACTIVE_MAP`` still the
        old entry, ``RESYNCS`` three higher, ``OVERFLOWS`` of lane 1 two
-       against none, and client 1 out of step for the rest of the run. The
+       against none, and the client rows out of step for the rest of the
+       run (client 1, and at eight lanes clients 2 and 4 as well). The
        bench stops at its limit of 20 errors within this phase, so the R14
        and R16 counts above come from a copy of the bench with the limit
        raised. With the ECO every run passes at 6, 7 and 8 lanes.
