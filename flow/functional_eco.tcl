@@ -274,6 +274,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# The new logic lands where the released cells leave room. One site of
+# padding on each side keeps it from filling a region so far that its wires
+# cannot be routed.
+set_placement_padding -instances [get_cells {eco_cell_* eco_not_* eco_tie_*}] -left 1 -right 1
+
 # LEGALIZATION
 proc legalize_new_cells {} {
   global block before
@@ -406,11 +411,11 @@ close $report
 # repaired. scan_en is released for the design limits as in the other stages.
 # The released cells are held, so the repairs size and buffer the new logic
 # and its nets only.
-set held {}
+set held [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend held $inst
+    dict set held [$inst getName] 1
   }
 }
 estimate_parasitics -placement
@@ -418,13 +423,36 @@ report_slack_by_corner "with the new logic placed"
 unset_case_analysis $scan_enable_port
 repair_design
 set_case_analysis 0 $scan_enable_port
-# The new logic aims 20 ps above zero, for the wires that detailed routing
-# and extraction add.
-repair_timing -setup -setup_margin 20
+# The new logic aims 50 ps above zero, because detailed routing and
+# extraction took up to 47 ps from the new paths in the first ECO runs.
+set eco_setup_aim 50
+repair_timing -setup -setup_margin $eco_setup_aim
+
+# Released cells on paths that still miss the aim are freed and the repair
+# runs again, so it may size them too.
+set freed 0
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_aim -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [$inst isDoNotTouch] && [dict exists $held [$inst getName]]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+}
+puts "repair: $freed released cells on paths under the aim freed"
+if {$freed > 0} {
+  repair_timing -setup -setup_margin $eco_setup_aim
+}
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst $held {
-  $inst setDoNotTouch 0
+foreach name [dict keys $held] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
 }
 legalize_new_cells
 report_slack_by_corner "after repair"
