@@ -538,6 +538,43 @@ and the bench here stay as released.
        phases were a run of their own (client 3 resumed at T+2, ``STATUS``
        stayed committed and lane 2's ``ACTIVE_MAP`` kept the old entry).
        That copy was not run on ``recovery``.
+   * - R20
+     - Found from a surviving mutant (``respond_count`` inverted in the
+       register file's response select). The read data register then
+       loads in every cycle but the one that should load it, so every read
+       returns its register as it stood one core cycle earlier. The
+       interface note gave no point in time at the ports for a read, so no
+       run could tell.
+     - low
+     - None in the design. The interface note now states that an
+       ``IRQ_STATUS`` read answered OKAY agrees with ``irq`` in the
+       ``axi_clk`` cycle in which RVALID rises, so a handler never reads a
+       status that lacks the cause of the ``irq`` it sees. The released
+       design meets it, because the read and ``irq`` take the status from
+       the same core cycle.
+     - Run ``registers``, a phase after the CRC storm: with only ``CRC``
+       enabled, 32 reads of ``IRQ_STATUS``, each after a clear and with one
+       bad-CRC overhead word on the last lane at a later offset from the
+       read. The bench compares ``irq`` with bit 0 of each value read. The
+       design passes at 6, 7 and 8 lanes (24 of 32 reads find the bit set).
+       A copy with the mutant fails at offset 24 at every lane count,
+       returning 0 while ``irq`` is high.
+   * - R21
+     - Surviving mutant ``bank_take[0]`` stuck at 1 at the load of bank 0's
+       write pointer in the distribution store. After an idle cycle on that
+       bank the pointer falls back to client 0, which changes only the
+       order in which rows of different clients that reach the bank in one
+       cycle are written, and so the order of those clients on the bus.
+     - low
+     - None. The interface note leaves the order between clients free, and
+       no port rule that a user would expect separates the two. The
+       released design does not follow round-robin after the last client
+       served for rows whose latest words arrive together, because the tie
+       is settled by the pointer of the row's bank. Stating that would
+       expose the two banks and each client's row parity.
+     - Argued in the mutation record. Per-client order, row content and
+       the latency limit are checked in every run, and all of them pass on
+       a copy with the mutant.
 
 The three cases that did not hold:
 

@@ -348,3 +348,36 @@ A new block on this node follows the same steps:
 Each step is redone only when the content of its inputs changes. A change to
 ``scripts/margins.json`` or ``scripts/layer_rc.json`` rewrites the kit, and
 with it every later step.
+
+Functional ECO
+--------------
+
+A late change to a signed-off block goes into its routed database, not
+through the flow again. The RTL change and the bench phases that show its
+cause are a patch in ``eco/``, which make applies to a copy of the sources.
+``make function-eco`` then runs these steps:
+
+- The patched copy is synthesized with the design's own script.
+- The released and the patched netlists are compared register by register
+  with the equivalence checker. The points found take their data from new
+  inputs and the comparison runs again until the netlists agree, since one
+  comparison stops at some differences. New registers are cut out first.
+- ``scripts/eco_cones.py`` writes the patched netlist's logic in front of
+  each changed point as a Tcl list. It stops at every net that the released
+  layout already carries, matched on 2,048 random values of the registers,
+  ports and macro outputs (or their complement, through an inverter), and
+  prefers a net that a logic cell drives to a buffered copy.
+- ``flow/functional_eco.tcl`` reads the released database, removes the
+  logic that lost its last reader, places each new cell between the drivers
+  of its inputs and the readers of its outputs, pads it by one site and
+  legalizes it with every released cell locked, and puts new registers into
+  the shortest scan chains behind the nearest flop on the same clock. The
+  repair first sizes and buffers the new logic alone, aiming at +50 ps, and
+  then frees the released cells on the paths still under the aim for a
+  second pass. Touched nets are routed incrementally, and the stage fills,
+  extracts and times the result like the finish stage.
+
+The random match is not a proof: the equivalence of the ECO layout's
+netlist with the patched RTL (``make equivalence-function-eco`` and the
+sign-off's ``equiv`` check) is. The router may also move wires of nets that
+the stage did not touch.

@@ -61,6 +61,14 @@ earlier run::
 
     make views LAYOUT_DIR=/path/to/layout_run
 
+The views described here are release 1.0's, from ``flow-v9``. ``make
+signoff`` now writes them from the layout after the functional ECO
+(``LAYOUT_DIR=build/eco/layout``), whose setup is not closed yet
+(``runs/function_eco.rst``), so no views of an ECO layout are delivered.
+The ECO keeps the ports, pin shapes, pin order and outline of release 1.0,
+which its sign-off configuration holds in a ``[frozen]`` table, so the LEF
+of release 1.0 stays valid for floorplanning.
+
 The views are made again only when the content of the layout files, the
 scripts of the views or the SDC changes. ``make signoff`` runs the whole
 chain from a clean checkout: the kit set-up, synthesis, the layout to GDS,

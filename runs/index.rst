@@ -383,3 +383,34 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``function-eco`` (:doc:`function_eco`)
+     - f414fa9
+     - 6
+     - function checks on the ECO's patched sources: bench 16 of 16,
+       coverage 100% and 100%, mutants 28 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco-3`` (:doc:`function_eco`)
+     - working state before d3c4767
+     - 6
+     - functional ECO on ``flow-v9``, layout nets reused, to GDS
+     - -75.2
+     - -5,113.8
+     - +1.65 (FF)
+     - 1,024 before rerouting
+     - 0
+     - -
+   * - ``eco-5`` (:doc:`function_eco`)
+     - f414fa9
+     - 6
+     - functional ECO on ``flow-v9`` as committed, to GDS
+     - -49.8
+     - -2,074.5
+     - +1.64 (FF)
+     - 589 before rerouting
+     - 5,950
+     - -

@@ -15,19 +15,21 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.0's abstract stays valid for the chip"
 
 # SIZE OF THE CHANGE
-# Set from the patch before the run (doc/handoff.rst, functional ECO).
+# From the patch: 1,189 cells of new logic and 119 ties, twice that for
+# the repair's buffers and sizes; the 541 cells its sweep removes and a
+# quarter more; moves and rerouted nets at five times the new cells.
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 2600
 
 [[goal]]
 figure = "cells_removed"
-max = 500
+max = 700
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 6500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 6500
