@@ -120,7 +120,7 @@ signoff:
 # placed DEF, the floorplan and scan check, and every own check's refusal case.
 # The own checks that need the routed layout run in make signoff.
 CI_CASES := layout-check-case bench-reset-case clock-check-case rc-correlation-case scan-sim-case reset-sim-case \
-	vt-share-case stage-margins-case views-sdc-case
+	vt-share-case stage-margins-case views-sdc-case liberty-check-case
 
 ci: function model-test layout-place layout-check equivalence-layout early $(CI_CASES)
 

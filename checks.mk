@@ -112,5 +112,21 @@ views-sdc-case: $(SYNTH_NETLIST)
 	$(call refused,$(SDC_CASE_READBACK) tests/cases/sdc/unmatched_port.sdc --log $(CHECKS_DIR)/sdc_unmatched.log,not found)
 	$(call refused,$(SDC_CASE_READBACK) constraints/func.sdc --log $(CHECKS_DIR)/sdc_helper.log,which a chip flow does not have)
 
+# TIMING MODELS
+# A one-flop netlist and its model in the form of the block's. The model as
+# written passes, and is refused with one hold value 5 ps low and with its
+# last lines cut.
+LIBERTY_CASE_DIR := $(CHECKS_DIR)/liberty
+LIBERTY_CASE = python3 scripts/liberty_check.py --netlist tests/cases/liberty/port_pair.v --top port_pair \
+	--sdc tests/cases/liberty/port_pair.sdc $(addprefix --cell-liberty ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS))
+
+liberty-check-case: $(KIT_DIR)/kit.tcl
+	@mkdir -p $(LIBERTY_CASE_DIR)
+	$(LIBERTY_CASE) tests/cases/liberty/port_pair.lib --log $(LIBERTY_CASE_DIR)/as_written.log
+	sed 's/values("5.18")/values("0.18")/' tests/cases/liberty/port_pair.lib > $(LIBERTY_CASE_DIR)/low_hold.lib
+	head -n -4 tests/cases/liberty/port_pair.lib > $(LIBERTY_CASE_DIR)/cut.lib
+	$(call refused,$(LIBERTY_CASE) $(LIBERTY_CASE_DIR)/low_hold.lib --log $(LIBERTY_CASE_DIR)/low_hold.log,outside the tolerance)
+	$(call refused,$(LIBERTY_CASE) $(LIBERTY_CASE_DIR)/cut.lib --log $(LIBERTY_CASE_DIR)/cut.log,found the end of the file)
+
 .PHONY: bench-reset-case clock-check clock-check-case scan-sim scan-sim-case reset-sim reset-sim-case vt-share vt-share-case \
-	stage-margins stage-margins-case views-sdc-case
+	stage-margins stage-margins-case views-sdc-case liberty-check-case
