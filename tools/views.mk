@@ -16,7 +16,8 @@ VIEWS_KIT_DIR := $(VIEWS_DIR)/kit
 # The layout files are hashed, never made prerequisites, so that make does not
 # try to rebuild a layout folder that the views only read.
 VIEWS_LAYOUT = $(addprefix $(LAYOUT_DIR)/,7_eco.odb final.def final.gds geometry.tcl)
-VIEWS_SCRIPTS = flow/views.tcl scripts/clock_report.tcl scripts/plain_sdc.py scripts/sdc_readback.py
+VIEWS_SCRIPTS = flow/views.tcl scripts/clock_report.tcl scripts/plain_sdc.py scripts/sdc_readback.py \
+	scripts/liberty_check.py
 $(eval $(call content_stamp,views,$(VIEWS_SCRIPTS) $(VIEWS_SDC_MODES:%=constraints/%.sdc) $(VIEWS_LAYOUT),$(LAYOUT_DIR) $(VIEWS_THREADS)))
 
 VIEWS_ENVIRONMENT = KIT_TCL=$(LAYOUT_KIT) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
@@ -98,6 +99,24 @@ $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_LOG_DIR
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
+# MODELS AGAINST THE BLOCK
+# Each model's port arcs are compared with OpenSTA's timing of the delivered
+# netlist, on the same SPEF and under the same SDC, in one session a corner.
+views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+VIEWS_LIBERTY_CHECKS := $(patsubst $(VIEWS_DIR)/$(TOP)_%.lib,$(VIEWS_LOG_DIR)/liberty_%.ok,$(VIEWS_LIB))
+
+define views_liberty_check
+$(VIEWS_LOG_DIR)/liberty_$(1)_$(2).ok: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP).pg.v
+	python3 scripts/liberty_check.py $$< --sdc $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc --spef $(VIEWS_DIR)/$(TOP)_$(2).spef \
+		--netlist $(VIEWS_DIR)/$(TOP).pg.v --top $(TOP) --threads $(VIEWS_THREADS) \
+		$$(addprefix --cell-liberty ,$$(KIT_LIBS_$(call views_upper,$(2))) $$(KIT_MACRO_LIBS)) \
+		--log $(VIEWS_LOG_DIR)/liberty_$(1)_$(2).log --table $(VIEWS_LOG_DIR)/liberty_$(1)_$(2).tsv
+	@touch $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_check,$(mode),$(corner)))))
+
+views-liberty: $(VIEWS_LIBERTY_CHECKS)
+
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/layout.ok
 	cp $(LAYOUT_DIR)/final.gds $@
 
@@ -112,8 +131,8 @@ $(VIEWS_KIT_DIR)/layer_rc.json: $(VIEWS_DIR)/layout.ok scripts/layer_rc.json
 	@mkdir -p $(VIEWS_KIT_DIR)
 	cp scripts/layer_rc.json $@
 
-$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_READBACKS)
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_READBACKS) $(VIEWS_LIBERTY_CHECKS)
 	cd $(VIEWS_DIR) && sha256sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_FILES)) > $(notdir $@)
 	@cat $@
 
-.PHONY: views-sdc
+.PHONY: views-sdc views-liberty
