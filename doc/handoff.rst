@@ -99,14 +99,18 @@ The steps are:
   writer counts a driving cell into every arc. Port delays and loads are set
   aside by the model writer. Models made from the sign-off SDC less its
   driver lines came out identical at SS and FF, apart from the date.
+- Each model is compared with OpenSTA's timing of the delivered netlist
+  on the same SPEF and under the same SDC, one corner to a session (Model
+  check, below). A model that reads better than the block fails the target.
 - The kit set-up's cell lists, layer RC and margins are copied from
   ``build/kit/`` and ``scripts/layer_rc.json``.
 
 On ``flow-v9``, on a machine shared with other jobs, the whole target took
-3.5 minutes on four threads: the abstract under 1 s, the extraction 73 s on
-one thread, each arrival session 4 to 6 s, each read-back 11 to 15 s and each
-model 7 to 8 s. Reading the SPEF peaked at about 1.0 GB in each model
-session.
+12.3 minutes on four threads: the abstract under 1 s, the extraction 58 s on
+one thread, each arrival session 5 to 6 s, each read-back 15 to 18 s, each
+model 8 to 11 s and each model check 2.7 to 3.2 minutes. Reading the SPEF
+peaked at about 1.0 GB in each model session. The rebuilt files were the
+same as those of the release, apart from the date line of the SPEF files.
 
 Corners
 -------
@@ -356,13 +360,77 @@ In ``scan_shift`` both clocks carry the 5 ns tester clock and every port has
 2000 ps each way, moved by the same arrivals, which the scan-shift sessions
 measured the same as the functional ones.
 
-We timed the block on ``flow-v9`` at SS and FF with the sign-off SDC and
-with the delivered one of the same corner, both with the sign-off drivers,
-and compared the worst slack of each port group. At every input, setup and
-hold agree within 0.05 ps. At the outputs the delivered file is tighter, by
-6 to 11 ps on the client bus and 19 to 36 ps on the AXI4-Lite outputs,
-because sign-off credits the clock path that the launching register shares
-with the reference register, which a plain delay cannot carry.
+Output delays
+^^^^^^^^^^^^^
+
+The delivered output delays are tighter than sign-off's, and the chip
+should keep them. OpenSTA takes the clock arrival at a ``-reference_pin``
+from the same end of the OCV spread as the check, the late arrival for setup
+and the early one for hold, at inputs and outputs alike. At an input the
+reference register stands for the outside register that launches, and that
+end is the safe one. At an output it stands for the outside register that
+captures, so sign-off counts that register's clock as late as the block's own
+registers can be for setup, and as early for hold. The delivered SDC takes
+the other end at the outputs. A top times its capturing register with the
+early clock for setup and the late one for hold, so the delivered delays are
+the ones that hold for the chip, and the block meets them at every corner.
+Sign-off's output paths carry no reconvergence credit (0.00 ps in every
+report), so the difference is the spread alone.
+
+We timed the block on ``flow-v9`` in OpenSTA on ``zephyr_sgm.pg.v`` and the
+SPEF of each corner, once with the sign-off SDC and its helper, once with the
+delivered SDC plus the sign-off drivers, and once with the delivered SDC as
+it is. With the same drivers, every output port is tighter by the spread of
+the reference register and every data input agrees within 1.2 ps. Without
+the drivers the clock reaches the launching registers earlier, which takes
+3 to 11 ps off the setup difference and adds 3 to 8 ps to the hold
+difference. The worst slack of each group (ps) is below, as sign-off,
+delivered with the drivers and, in parentheses, as delivered. ``scan_out``
+moves as ``client_*`` does, and its lowest slack as delivered is 30.2 ps
+(hold at FF), the lowest of any output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Reference spread
+     - Setup slack
+     - Hold slack
+   * - ``client_*``
+     - SS
+     - 47.5
+     - 120.3, 72.9 (83.9)
+     - 136.2, 88.6 (80.3)
+   * -
+     - TT
+     - 32.8
+     - 206.2, 173.5 (180.4)
+     - 99.1, 66.3 (61.0)
+   * -
+     - FF
+     - 28.9
+     - 256.4, 227.5 (232.6)
+     - 72.4, 43.6 (39.7)
+   * - AXI4-Lite outputs, ``irq``
+     - SS
+     - 40.8
+     - 611.7, 570.9 (578.1)
+     - 143.3, 102.6 (96.7)
+   * -
+     - TT
+     - 29.0
+     - 707.5, 678.4 (683.3)
+     - 93.3, 64.3 (60.3)
+   * -
+     - FF
+     - 22.0
+     - 761.1, 739.1 (742.3)
+     - 64.3, 42.3 (39.6)
+
+The spread is that of the register that the helper chose in these sessions.
+At TT and FF it is another register than the one in the delivered files,
+whose spread is 1.2 ps smaller (TT) and larger (FF) for ``clk``.
 
 The delivered SDC sets no driving cell, because the top's own cells drive
 the inputs. Sign-off drove every input, ``clk`` included, with a BUFx4 cell.
@@ -516,18 +584,100 @@ from the SDC without its derates gives input setup and hold within 0.5 ps
 of the flat figures at SS (``lane_data[0]`` -77.5 and 143.4 ps,
 ``s_axi_awvalid`` 0.4 and 160.2 ps).
 
+Model check
+-----------
+
+``scripts/liberty_check.py`` reads a model and takes every port arc from
+it: setup and hold at each input against its clock, and the early and late
+clock-to-output at each output, each for a rising and a falling pin. It
+looks each one up at the slews and loads of the delivered SDC. That SDC sets
+no driving cell, so every input and clock pin has a slew of 0 ps, and each
+output has its ``set_load`` plus the pin capacitance of the model, which a
+timer adds to the load. The same arc is then measured on the block in an
+OpenSTA session on ``zephyr_sgm.pg.v``, the corner's SPEF and the delivered
+SDC with propagated clocks, from the worst path at that port and transition.
+A setup or hold value is the path's data delay plus the register's setup or
+hold, less the capturing clock's latency. A clock-to-output value is the
+arrival at the port from the clock's edge. The model's clock-to-output arcs
+carry no derate, so they are multiplied by the SDC's 1.05 (late) or 0.95
+(early), as a top with the same derates does. Setup and hold are compared as
+they are.
+
+The tolerance of each arc is the sum of three parts:
+
+- 0.005 ps, because the model's values are written to 0.01 ps.
+- The error of the table's linear interpolation. Inputs are looked up at
+  0 ps on both pins, which is a point of every table, so they have none.
+  Outputs are interpolated in the load, and the error is bounded by
+  (x - a)(b - x)/2 times the largest second derivative that the table shows
+  next to the segment [a, b]. The bound is at most 3.9 ps (``scan_out`` at
+  SS), and 0.4 ps at the median of the client bus.
+- 0.5 ps for the two timers. The router writes the models, and its slews
+  and clock latencies differ from OpenSTA's by a few tenths of a
+  picosecond. The largest such difference on ``flow-v9`` is 0.35 ps
+  (``lane_sof[0]`` setup at SS).
+
+A model may read worse than the block by 15 ps more than that. The router
+times the inputs of one gate that carry the same signal as switching
+together, and OpenSTA (and OpenROAD in sign-off) time them one at a time.
+On ``axi_rst_n`` at SS the router gives ``AO221x1`` ``u_axil._381_`` 91.0 ps
+from A1 where OpenSTA gives 78.8 ps, and the model's setup is 12.5 ps above
+the block's. A worse model costs the top margin only, and a model that
+reads better than the block fails at the tolerance itself. A model also
+fails where an arc has no path in the block, a path has no arc, or any part
+of the file or the timer's output cannot be read.
+
+``make views`` (``make views-liberty`` alone) on ``flow-v9`` gave the
+figures below (ps). Each corner compares 4,104 arcs: 452 inputs with setup
+and hold, and 574 outputs with early and late arcs, each rising and falling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic arc
+     - Most pessimistic arc
+     - Largest interpolation bound
+   * - SS
+     - 0.35 (``lane_sof[0]`` setup, fall)
+     - 12.53 (``axi_rst_n`` setup, fall)
+     - 3.85 (``scan_out[2]`` late, fall)
+   * - TT
+     - 0.17 (``client_data[393]`` early, fall)
+     - 8.07 (``axi_rst_n`` setup, fall)
+     - 3.05 (``scan_out[11]`` late, fall)
+   * - FF
+     - 0.18 (``client_data[143]`` early, rise)
+     - 5.94 (``axi_rst_n`` setup, fall)
+     - 2.21 (``scan_out[11]`` late, fall)
+
+Apart from ``axi_rst_n`` and ``s_axi_awvalid``, ``s_axi_arvalid`` and
+``s_axi_wvalid`` (hold up to 6.4 ps worse at SS), every arc is within
+1.2 ps of the block. Each check took 2.7 to 3.2 minutes on four threads,
+most of it reading the SPEF and timing the block. Every arc of a corner is
+written to ``build/views/logs/liberty_func_CORNER.tsv``.
+
+``make liberty-check-case`` runs the check on a one-flop netlist
+(``tests/cases/liberty/``) with a model written by hand from OpenSTA's
+timing of it. The model passes as written (8 arcs, at most 0.37 ps
+optimistic). With one hold value lowered by 5 ps it is refused (``data_in``
+hold, rise: model 0.18, block 5.18 ps), and with its last four lines cut it
+is refused as unreadable.
+
 Open points
 -----------
 
 - The whole sign-off run ``signoff-6`` on ``flow-v9`` passed every design
   check. Hold at FF is within a few picoseconds of zero (+1.6 ps in
   sign-off, +1.7 ps when the FF model was written).
-- No script checks the models after they are written. The figures above were
-  read back by hand. The delivered SDC files are read back by ``make views``
-  itself.
+- The models are written by the router, whose timing of gate inputs that
+  switch together makes them up to 12.5 ps worse than sign-off's timing at a
+  few AXI4-Lite inputs (Model check). The check accepts that, and a top
+  that needs the margin can time those ports flat.
 - The delivered SDC files hold the arrivals of the layout they were written
   from, so they must be written again with every layout, as ``make views``
-  does. Their output delays are tighter than sign-off's by up to 36 ps
-  (see Constraints).
+  does. Their output delays are tighter than sign-off's by the OCV spread
+  of the reference register, 22 to 48 ps, and the chip should keep them
+  (Output delays).
 - The SPEF files carry the date of extraction, so their checksums change
   from run to run. The other files are the same for the same layout.
