@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] late_setup.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+set script_dir [file dirname [info script]]
 
 # RELEASED LAYOUT
 set start_dir $::env(ECO_START_DIR)
@@ -131,12 +132,19 @@ foreach entry $eco_cells {
     [$inst findITerm SE] connect [[$block findBTerm scan_en] getNet]
   }
 }
-foreach entry $eco_cells {
-  lassign $entry name master_name connections
-  set inst [$block findInst $name]
-  foreach connection $connections {
-    lassign $connection pin reference
-    [$inst findITerm $pin] connect [patch_net $reference]
+# Outputs first, so that a reference to a new register's output finds the
+# net of its own entry.
+foreach direction {output input} {
+  foreach entry $eco_cells {
+    lassign $entry name master_name connections
+    set inst [$block findInst $name]
+    foreach connection $connections {
+      lassign $connection pin reference
+      set iterm [$inst findITerm $pin]
+      if {[$iterm isOutputSignal] == ($direction eq "output")} {
+        $iterm connect [patch_net $reference]
+      }
+    }
   }
 }
 
@@ -279,14 +287,33 @@ global_connect
 # cannot be routed.
 set_placement_padding -instances [get_cells {eco_cell_* eco_not_* eco_tie_*}] -left 1 -right 1
 
+# SPREADING
+# The springs put the new logic of all eight aligners at one spot, where
+# its wires could not be routed. With every released cell locked, an
+# incremental global placement spreads the new cells into the room around.
+set spread_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend spread_locked $inst
+  }
+}
+global_placement -incremental
+foreach inst $spread_locked {
+  $inst setPlacementStatus PLACED
+}
+
 # LEGALIZATION
-proc legalize_new_cells {} {
+proc legalize_new_cells {{reference ""}} {
   global block before
+  if {$reference eq ""} {
+    set reference $before
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {![dict exists $reference $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $reference $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -457,6 +484,145 @@ foreach name [dict keys $held] {
 legalize_new_cells
 report_slack_by_corner "after repair"
 
+# INCREMENTAL ROUTE
+# Cells that differ from a snapshot: new, resized or moved.
+proc snapshot {} {
+  global block fill
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fill} continue
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changed_since {reference} {
+  global block fill
+  set changed {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fill} continue
+    set name [$inst getName]
+    if {![dict exists $reference $name] || [dict get $reference $name] ne [list $master {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Every net on a changed cell loses its detailed wires, so the router takes
+# it up again from the new guides.
+proc route_changes {insts label} {
+  global layout_dir
+  set touched [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets to route again $label: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $layout_dir/8_function_congestion.rpt
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $layout_dir/8_function_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+  return [dict keys $touched]
+}
+
+# Extraction as in the finish stage, and the timing on its wires. Returns
+# the worst setup slack at SS.
+proc extract_and_time {label} {
+  global layout_dir scan_enable_port
+  write_def $layout_dir/final.def
+  set ::env(EXTRACT_DEF) $layout_dir/final.def
+  set ::env(EXTRACT_SPEF) $layout_dir/8_function.spef
+  exec openroad -no_splash -no_init -threads 1 -exit [file join $::script_dir extract.tcl] \
+    >& $layout_dir/8_function_extract.log
+  read_spef $layout_dir/8_function.spef
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  report_slack_by_corner $label
+  return [worst_slack_at ss max]
+}
+
+set rerouted [route_changes [changed_since $before] "after placement"]
+
+# REPAIR ON EXTRACTED WIRES
+# Paths that still miss setup on the extracted wires are repaired on those
+# wires, with the released cells of every path under +40 ps freed and all
+# others held, and only what changed is routed again. The repair aims at
+# +30 ps, since it stops where a step costs more than it gains.
+set skewed 0
+for {set round 1} {$round <= 5} {incr round} {
+  set worst [extract_and_time "extracted, round $round"]
+  if {$worst >= 0} break
+  set round_start [snapshot]
+  global_route -start_incremental
+  set round_held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend round_held [$inst getName]
+    }
+  }
+  set freed 0
+  foreach path [find_timing_paths -path_delay max -slack_max 40 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr freed
+      }
+    }
+  }
+  puts "round $round: $freed cells on paths under +40 ps freed"
+
+  # A register that still misses setup, and has 25 ps of hold or more,
+  # takes a buffer between its clock leaf and its clock pin, which clocks it
+  # about 20 ps later at SS. The aligners' target registers are clocked 40
+  # to 50 ps before the resize coordinator's registers that launch into
+  # them. Hold repair follows.
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_pin ""
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+        set clock_pin [get_full_name $cell_pin]
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set hold [lindex [lsort -real [lmap hold_path [find_timing_paths -path_delay min -to $pin -group_path_count 1] \
+      {get_property $hold_path slack}]] 0]
+    if {$hold eq "" || $hold < 25} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $clock_pin] \
+      -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    puts "round $round: [get_full_name $cell] clocked later (hold [format %.1f $hold] ps)"
+    incr skewed
+  }
+  repair_timing -setup -setup_margin 30
+  repair_timing -hold -hold_margin $eco_hold_margin
+  foreach name $round_held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+  legalize_new_cells $round_start
+  lappend rerouted {*}[route_changes [changed_since $round_start] "in round $round"]
+}
+
 # CHANGES
 set added {}
 set resized {}
@@ -481,8 +647,9 @@ dict for {name entry} $before {
     lappend removed $name
   }
 }
-puts [format "functional eco: %d cells added, %d removed, %d resized, %d moved" \
-  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+set rerouted [lsort -unique $rerouted]
+puts [format "functional eco: %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $rerouted]]
 set changes [open $layout_dir/8_function_changes.rpt w]
 foreach {kind insts} [list added $added resized $resized moved $moved] {
   foreach inst $insts {
@@ -493,32 +660,9 @@ foreach name $removed {
   puts $changes "removed $name"
 }
 close $changes
-
-# INCREMENTAL ROUTE
-# Every net on a new, resized or moved cell loses its detailed wires, so the
-# router takes it up again from the new guides.
-set touched [dict create]
-foreach inst [concat $added $resized $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets to route again: [dict size $touched]"
-set rerouted [open $layout_dir/8_function_nets.rpt w]
-puts $rerouted [join [lsort [dict keys $touched]] \n]
-close $rerouted
-global_route -end_incremental -congestion_report_file $layout_dir/8_function_congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $layout_dir/8_function_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
+set nets_report [open $layout_dir/8_function_nets.rpt w]
+puts $nets_report [join $rerouted \n]
+close $nets_report
 check_antennas -report_file $layout_dir/8_function_antenna.rpt
 
 # FILL
@@ -535,16 +679,7 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells [concat [list $kit_tap_cell] $fill] $layout_dir/8_function.v
 
 # EXTRACTION
-set ::env(EXTRACT_DEF) $layout_dir/final.def
-set ::env(EXTRACT_SPEF) $layout_dir/8_function.spef
-exec openroad -no_splash -no_init -threads 1 -exit [file join [file dirname [info script]] extract.tcl] \
-  >& $layout_dir/8_function_extract.log
-
-# TIMING ON EXTRACTED WIRES
-read_spef $layout_dir/8_function.spef
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-report_slack_by_corner "extracted"
+extract_and_time "extracted"
 clock_report $layout_dir/8_function_clock.rpt
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

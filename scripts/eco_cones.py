@@ -443,8 +443,16 @@ def main():
         stream.write('set eco_cells {\n')
         for name in sorted(cells) + added_registers:
             cell, pins = new.pins[name]
-            connections = ' '.join('{' + pin + ' ' + (words(['clock', peers[name]]) if name in peers and pin == 'CLK'
-                                                      else words(reference(value))) + '}'
+            # An output always drives a net of its own, also where the layout
+            # carries the same function: a cell with two outputs is copied
+            # for one of them, and its other output must not drive a layout net.
+            def pin_reference(pin, value):
+                if name in peers and pin == 'CLK':
+                    return ['clock', peers[name]]
+                if new.is_output(cell, pin):
+                    return ['net', nets.setdefault(value, f'eco_net_{len(nets)}')]
+                return reference(value)
+            connections = ' '.join('{' + pin + ' ' + words(pin_reference(pin, value)) + '}'
                                    for pin, value in sorted(pins.items()))
             stream.write(f'  {{{{{names[name]}}} {cell} {{{connections}}}}}\n')
         stream.write('}\nset eco_endpoints {\n')

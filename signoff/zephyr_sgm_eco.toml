@@ -2,10 +2,13 @@ include = ["signoff/zephyr_sgm.limits.toml", "signoff/zephyr_sgm.common.toml"]
 name = "zephyr_sgm-eco"
 design = "build/eco/design.json"
 
+[vars]
+eco_dir = "build/eco"
+
 [files]
-synth = "build/eco/synth/zephyr_sgm.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
+synth = "$eco_dir/synth/zephyr_sgm.v"
+def = "$eco_dir/layout/final.def"
+gds = "$eco_dir/layout/final.gds"
 
 # The functional ECO changes logic and placement inside the block only. The
 # chip sees the same ports, pin shapes, pin order and outline as release 1.0.
