@@ -79,8 +79,11 @@ $(ECO_DIR)/points.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.p
 
 # The layout after the functional ECO against the patched RTL, as for the
 # placed netlist.
+# Most of that netlist comes from the release's synthesis, so the release's
+# stages guide the search beside the patched copy's.
 equivalence-function-eco: $(ECO_LAYOUT_DIR)/8_function.v $(ECO_SYNTH_NETLIST)
 	$(call eqcheck_reference,function_eco,scan_out,$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/function_eco/release_stages
 	@python3 tools/eqcheck/remove_outputs.py $(ECO_LAYOUT_DIR)/8_function.v $(EQCHECK_DIR)/function_eco/net.v $(TOP) scan_out
 	$(call eqcheck_run,function_eco)
 
