@@ -21,8 +21,27 @@ def bus_bits(text):
 
 # LOGIC OF THE CELLS
 # Output functions from Liberty, as Python expressions over bit vectors.
-WIDTH = 2048
+BATCH = 2048
+BIASES = (0, 0, 2, -2, 4, -4, 6, -6)     # 0 even odds, -4 a one in 16, 4 a zero in 16
+WIDTH = BATCH * len(BIASES) * 2
 MASK = (1 << WIDTH) - 1
+
+
+def biased_word(key):
+    # Values of one leaf in every run: batches of random bits, each leaf with
+    # its own odds in each batch, so that rare conjunctions of leaves occur.
+    # Odds of 1 in 2**n come from the AND of n random words, and their
+    # complements from the OR.
+    source = random.Random(key)
+    word = 0
+    for batch in range(WIDTH // BATCH):
+        level = BIASES[source.randrange(len(BIASES))]
+        bits = source.getrandbits(BATCH)
+        for _ in range(abs(level) - 1):
+            more = source.getrandbits(BATCH)
+            bits = bits | more if level > 0 else bits & more
+        word |= bits << (batch * BATCH)
+    return word
 
 
 def read_functions(paths):
@@ -45,6 +64,77 @@ def read_functions(paths):
             if pins:
                 functions.setdefault(cell, pins)
     return functions
+
+
+class Miter:
+    # One incremental SAT problem over both netlists, with a variable for each
+    # leaf that both share and for each net, and the cells as truth tables.
+    def __init__(self, functions):
+        from pysat.solvers import Solver
+        self.functions = functions
+        self.solver = Solver(name='cd15')
+        self.count = 0
+        self.variables = {}
+        self.tables = {}
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def table(self, cell, pin, inputs):
+        key = (cell, pin)
+        if key not in self.tables:
+            rows = []
+            for row in range(1 << len(inputs)):
+                scope = {name: (row >> index) & 1 for index, name in enumerate(inputs)}
+                scope['MASK'] = 1
+                rows.append((row, eval(self.functions[cell][pin], {}, scope) & 1))
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def variable(self, design, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (id(design), current)
+            if key in self.variables:
+                stack.pop()
+                continue
+            leaf = design.leaf(current)
+            if leaf is not None:
+                shared = ('leaf', repr(leaf))
+                if shared not in self.variables:
+                    self.variables[shared] = self.fresh()
+                    if leaf[0] == 'const':
+                        self.solver.add_clause([self.variables[shared] if leaf[1] == '1' else -self.variables[shared]])
+                self.variables[key] = self.variables[shared]
+                stack.pop()
+                continue
+            name, out_pin = design.drivers[current]
+            cell, pins = design.pins[name]
+            inputs = sorted(pin for pin in pins if not design.is_output(cell, pin))
+            pending = [pins[pin] for pin in inputs if (id(design), pins[pin]) not in self.variables]
+            if pending:
+                stack.extend(pending)
+                continue
+            output = self.fresh()
+            literals = [self.variables[(id(design), pins[pin])] for pin in inputs]
+            for row, value in self.table(cell, out_pin, inputs):
+                clause = [-literal if (row >> index) & 1 else literal for index, literal in enumerate(literals)]
+                self.solver.add_clause(clause + [output if value else -output])
+            self.variables[key] = output
+            stack.pop()
+        return self.variables[(id(design), net)]
+
+    def equal(self, first, first_net, second, second_net, complement):
+        a = self.variable(first, first_net)
+        b = self.variable(second, second_net)
+        if complement:
+            b = -b
+        differ = self.fresh()
+        self.solver.add_clause([-differ, a, b])
+        self.solver.add_clause([-differ, -a, -b])
+        return not self.solver.solve(assumptions=[differ])
 
 
 def registers(path):
@@ -175,11 +265,11 @@ class Design:
                 stack.pop()
         return values
 
-    def cone(self, net, cells, reused=None):
+    def cone(self, net, cells, stops=lambda net: False):
         stack = [net]
         while stack:
             current = stack.pop()
-            if self.leaf(current) is not None or (reused and current in reused and current != net):
+            if self.leaf(current) is not None or (current != net and stops(current)):
                 continue
             name = self.drivers[current][0]
             if name in cells:
@@ -351,8 +441,11 @@ def main():
     # REUSED NETS
     # The new logic stops at every net that the released layout already
     # carries. Both netlists are run on the same random values of registers,
-    # ports and macro outputs, and a net of the new logic whose values equal
-    # those of a layout net, or their complement, is taken from that net.
+    # ports and macro outputs, each leaf with its own odds of a one in each
+    # batch, and a net of the new logic whose values equal those of a layout
+    # net, or their complement, is taken from that net. With even odds alone,
+    # nets of the new aligner logic matched layout nets that differ from them
+    # only in rare cases.
     # Nets that are nearly constant on these values are never matched. A wrong
     # match shows in the equivalence of the final layout with the patched RTL.
     reused = {}
@@ -366,7 +459,7 @@ def main():
         def leaf_value(leaf):
             if leaf[0] == 'const':
                 return MASK if leaf[1] == '1' else 0
-            return random.Random(repr(leaf)).getrandbits(WIDTH)
+            return biased_word(repr(leaf))
         try:
             layout_values = layout.simulate(functions, leaf_value)
             new_values = new.simulate(functions, leaf_value)
@@ -393,18 +486,39 @@ def main():
             elif value ^ MASK in table:
                 reused[net] = ('dbnot', table[value ^ MASK])
 
+        # Random values miss differences that need a rare conjunction of
+        # leaves (the aligners' new target logic matched old nets that way),
+        # so every match is proved by a SAT miter of the two cones over shared
+        # leaves, and dropped unless the miter is unsatisfiable.
+        # The proof runs only on the nets where the new logic would stop.
+        miter = Miter(functions)
+        proved = {}
+
+        def stops(net):
+            if net not in reused:
+                return False
+            if net not in proved:
+                kind, layout_net = reused[net]
+                proved[net] = miter.equal(new, net, layout, layout_net, kind == 'dbnot')
+            return proved[net]
+    else:
+        proved = {}
+
+        def stops(net):
+            return False
+
     # NEW LOGIC
     # A new register takes its clock from an old register on the same clock
     # net, so it joins that register's leaf of the tree.
     cells = set()
     for _, _, _, net in ends:
-        new.cone(net, cells, reused)
+        new.cone(net, cells, stops)
     peers = {}
     for name in added_registers:
         cell, pins = new.pins[name]
         for pin, net in pins.items():
             if pin != 'CLK' and not new.is_output(cell, pin):
-                new.cone(net, cells, reused)
+                new.cone(net, cells, stops)
         peer = [other for other, (_, other_pins) in new.pins.items()
                 if other not in added_registers and other in new.source_of and other_pins.get('CLK') == pins['CLK']]
         if not peer:
@@ -422,7 +536,7 @@ def main():
 
     def reference(net):
         leaf = new.leaf(net)
-        if leaf is None and net in reused and net not in [end[3] for end in ends]:
+        if leaf is None and proved.get(net) and net not in [end[3] for end in ends]:
             used.add(net)
             return [reused[net][0], reused[net][1].lstrip('\\')]
         if leaf is None:
@@ -472,7 +586,7 @@ def main():
     with open(arguments.summary, 'w') as stream:
         json.dump(summary, stream, indent=2)
     print(f'eco cones: {len(ends)} points changed, {len(cells)} cells and {len(nets)} nets of new logic, '
-          f'{len(used)} layout nets reused')
+          f'{len(used)} layout nets reused, {sum(1 for value in proved.values() if not value)} matches refuted')
 
 
 if __name__ == '__main__':
