@@ -196,6 +196,28 @@ no slew, capacitance or fanout violation::
 Equivalence
 -----------
 
+Sign-off's ``equiv`` check on the layout of ``eco-11`` (``signoff run
+signoff/zephyr_sgm_eco.toml --only equiv,rtl,frozen,goals``) failed::
+
+   PASS  frozen       4 of 4 items passed, 354 s
+   FAIL  equiv        5 of 6 items passed, 613 s
+         fail registers: 79 of 30223 registers' next states differ from the
+         synthesised netlist: u_coord.ev_map_error[0],
+         u_groups.g_group[0].u_align.state[0], ...target[0] ...
+
+The stage's own random check agreed with the patched netlist on all 2,048
+random values, so the layout nets that the new logic reused had matched on
+those values and differed elsewhere: the aligners' new target logic masks
+a lane only when the commit is valid, the lane is in the active map and not
+in the shadow map, which random values of the map registers rarely give.
+With uneven odds per leaf in 16 batches, a run found 23 of the registers
+wrong, and matches kept failing in each further batch, so random values
+were given up. Every stop of the new logic at a layout net is now proved
+by a SAT miter of the two cones over shared leaves (commit after 36ced92):
+257 candidate stops were refuted, and the new logic grew from 1,189 to
+1,766 cells. ``eco-1`` to ``eco-11`` all rest on random matches and are
+superseded.
+
 ``make equivalence-function-eco`` on the layout of ``eco-5`` refused the
 netlist: a full adder copied for one output drove a layout net with its
 other output, so that net had two drivers. On ``eco-10`` it found a new
