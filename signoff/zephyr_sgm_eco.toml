@@ -18,21 +18,21 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.0's abstract stays valid for the chip"
 
 # SIZE OF THE CHANGE
-# From the patch: 1,189 cells of new logic and 119 ties, twice that for
-# the repair's buffers and sizes; the 541 cells its sweep removes and a
-# quarter more; moves and rerouted nets at five times the new cells.
+# From the patch: 1,916 cells of new logic, ties and inverters, twice that
+# for the repair's buffers and sizes; the 1,010 cells that its sweep removes
+# and a quarter more; moves and rerouted nets at five times the new cells.
 [[goal]]
 figure = "cells_added"
-max = 2600
+max = 3800
 
 [[goal]]
 figure = "cells_removed"
-max = 700
+max = 1300
 
 [[goal]]
 figure = "cells_moved"
-max = 6500
+max = 9500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6500
+max = 9500
