@@ -108,7 +108,12 @@ views: $(VIEWS_DIR)/manifest.txt
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_DIR := $(BUILD)/signoff/own
 SIGNOFF_OWN := layout-check scan-sim reset-sim clock-check stage-margins vt-share rc-correlation
-ECO_CHECK_SETTINGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) RC_LAYOUT=$(ECO_LAYOUT_DIR) MARGIN_DIR=$(LAYOUT_DIR) \
+# The checks read the ECO's files by name. LAYOUT_DIR itself stays the
+# release's, because with it pointed at the ECO folder make took that folder
+# for a layout run and rebuilt the release's stages into it.
+ECO_CHECK_SETTINGS := SCAN_NETLIST=$(ECO_LAYOUT_DIR)/8_function.v SCAN_REPORT=$(ECO_LAYOUT_DIR)/scan_chains.rpt \
+	RESET_NETLIST=$(ECO_LAYOUT_DIR)/8_function.v VT_DESIGN=$(ECO_LAYOUT_DIR)/8_function.v \
+	CLOCK_REPORT=$(ECO_LAYOUT_DIR)/8_function_clock.rpt RC_LAYOUT=$(ECO_LAYOUT_DIR) RC_DIR=$(ECO_DIR)/rc \
 	MARGIN_FILES=final=$(ECO_LAYOUT_DIR)/8_function.log
 
 signoff:
@@ -121,8 +126,7 @@ signoff:
 	status=0; \
 	for check in $(SIGNOFF_OWN); do \
 	  start=$$(date +%s); \
-	  settings="$(ECO_CHECK_SETTINGS)"; [ $$check = layout-check ] && settings=; \
-	  if $(MAKE) $$check $$settings > $(SIGNOFF_OWN_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  if $(MAKE) $$check $(ECO_CHECK_SETTINGS) > $(SIGNOFF_OWN_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$check $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OWN_DIR)/summary.txt; \
 	done; \
 	start=$$(date +%s); \

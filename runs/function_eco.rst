@@ -218,6 +218,53 @@ by a SAT miter of the two cones over shared leaves (commit after 36ced92):
 1,766 cells. ``eco-1`` to ``eco-11`` all rest on random matches and are
 superseded.
 
+``eco-12``
+----------
+
+The stage of commit 73b7c9f on ``eco/function.patch``, with proved
+matches: 1,766 cells of new logic and 144 ties and inverters, 1,010 cells of
+old logic swept, 41 registers clocked later, two rounds on extracted wires.
+The route is clean and no slew, capacitance or fanout limit is broken::
+
+   slack with the new logic placed:
+     ss  setup  -128.06 ps   hold    24.28 ps
+   slack extracted, round 1:
+     ss  setup   -10.70 ps   hold    18.34 ps
+   slack extracted:
+     ss  setup     0.24 ps   hold    18.34 ps
+     ff  setup   234.37 ps   hold     2.11 ps
+   functional eco: 3165 cells added, 1065 removed, 526 resized, 1071 moved, 7815 nets routed again
+
+The sign-off command on that layout, ``--only equiv,rtl,frozen,slack -j 8``
+(run ``eco-12-check``), passed every item::
+
+   PASS  frozen       4 of 4 items passed, 300 s
+   PASS  equiv        6 of 6 items passed, 443 s
+   PASS  rtl          7 of 7 items passed, 898 s
+         note: not a full proof: 9 of 93082 compare points rest on 20000
+         random cycles (u_coord.shadow_valid, u_groups.g_group[7].u_align.target[0], ...)
+   PASS  slack        36 of 36 items passed, 992 s
+   figures: setup_slack_ns=0.000256 hold_slack_ns=0.000875
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +0.3 / +206.3 / +256.2
+     - +18.3 / +8.7 / +0.9
+   * - scan_shift
+     - +2,272.7 / +2,340.7 / +2,376.0
+     - +18.3 / +8.7 / +0.9
+
+Its size figures: 3,165 cells added, 1,065 removed, 526 resized, 1,249
+moved and 9,478 nets rerouted, against goals of 3,800, 1,300, 9,500 and
+9,500. Both the setup slack at SS and the hold slack at FF are under a
+picosecond, so the ECO meets timing with nothing to spare; the release had
++44.2 and +1.6 ps.
+
 ``make equivalence-function-eco`` on the layout of ``eco-5`` refused the
 netlist: a full adder copied for one output drove a layout net with its
 other output, so that net had two drivers. On ``eco-10`` it found a new
@@ -237,3 +284,43 @@ bench 16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and
 19 of 20 in control logic, 9 minutes. The survivors are the read-buffer
 gate clocked on the wrong edge, the packer's ``round_nonzero`` and the
 distribution store's ``bank_take[0]`` (``runs/mutation_check.rst``).
+
+RC correlation on the ECO layout
+--------------------------------
+
+``make rc-correlation RC_LAYOUT=build/eco/layout RC_DIR=build/eco/rc`` on
+``eco-12`` fails::
+
+   paths 500, wire arcs 12881 ...
+   relative error of path wire delay: mean 11.7% (limit 10%), p95 20.2% (limit 20%), signed mean -9.9%
+   worst path 407: u_groups.g_group[2].u_align.target[0]$_DFFE_PP_/QN to
+     u_lanes.g_lane[1].u_buffer.head_word[57]$_DFFE_PP_/D, extracted 24.06 ps, estimated 16.65 ps (-30.8%)
+   FAIL: mean error 11.7% over 10%, p95 error 20.2% over 20%
+
+The release layout gave a mean of 7.5% and a 95th percentile of 19.8%, with
+a signed mean of -2.4%. Split by arc, the error sits in the ECO's own wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire arcs of the 500 paths
+     - Arcs
+     - Extracted (ps)
+     - Estimated (ps)
+     - Estimated / extracted
+   * - driver or load added, resized or moved by the ECO
+     - 7,458
+     - 5,670
+     - 4,790
+     - 0.845
+   * - both ends released cells
+     - 6,916
+     - 5,210
+     - 4,968
+     - 0.954
+
+The released wires keep the release's bias, and the rerouted ones are 15%
+longer in extraction than their estimate, so the incremental route of the
+ECO's nets leaves their guides or detours in the aligners' region. The
+layer RC is not changed for this. The cause in the router's handling of
+those nets is not yet found, and the correlation stays open on the ECO.
