@@ -63,8 +63,11 @@ earlier run::
 
 The views described here are release 1.0's, from ``flow-v9``. ``make
 signoff`` now writes them from the layout after the functional ECO
-(``LAYOUT_DIR=build/eco/layout``), whose setup is not closed yet
-(``runs/function_eco.rst``), so no views of an ECO layout are delivered.
+(``LAYOUT_DIR=build/eco/layout``). In the clean-clone run of commit 73b7c9f
+they were written from the ECO layout ``eco-12``, and the timing model check
+passed at SS, TT and FF with 4,104 arcs each; that run was then stopped
+(``runs/function_eco.rst``). The ECO layout is not signed off, so no views
+of it are delivered.
 The ECO keeps the ports, pin shapes, pin order and outline of release 1.0,
 which its sign-off configuration holds in a ``[frozen]`` table, so the LEF
 of release 1.0 stays valid for floorplanning.

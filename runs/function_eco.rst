@@ -324,3 +324,22 @@ longer in extraction than their estimate, so the incremental route of the
 ECO's nets leaves their guides or detours in the aligners' region. The
 layer RC is not changed for this. The cause in the router's handling of
 those nets is not yet found, and the correlation stays open on the ECO.
+
+Clean-clone run of commit 73b7c9f
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 73b7c9f
+with an empty build folder rebuilt release 1.0's layout and the ECO
+exactly as ``eco-12`` (+0.24 ps setup at SS, 3,165 cells added), wrote the
+views from the ECO layout (timing model check passed at SS, TT and FF,
+4,104 arcs each), and passed six own checks on it: floorplan and scan,
+scan shift through 16 chains, four-state reset, clock tree (skew 69.9 ps,
+insertion 288.7 ps at SS), stage margins (final +0.2 ps, hold +2.1 ps) and
+SLVT share (8.34%). The seventh, the RC correlation, ran with the layout
+folder set to the ECO's, which made make rebuild release 1.0's stages into
+that folder and write the release database over the ECO's through the
+final-name links; its figures (7.5% and 19.8%) are the release's. The run
+was stopped before the sign-off command had read the overwritten files. The
+Makefile now points the checks at the ECO's files by name (commit 8d754bb),
+and the same six checks and the RC correlation were run again that way on
+the development build (RC correlation above).
