@@ -414,3 +414,45 @@ Figures with a dash were not measured in that run.
      - 589 before rerouting
      - 5,950
      - -
+   * - ``eco-12`` (:doc:`function_eco`)
+     - 73b7c9f
+     - 6
+     - functional ECO with proved matches, to GDS
+     - +0.2
+     - 0
+     - +2.1 (FF)
+     - 58 before rerouting
+     - 0
+     - -
+   * - ``eco-12-check`` (:doc:`function_eco`)
+     - 73b7c9f
+     - 6
+     - sign-off command on ``eco-12``, only equiv, rtl, frozen and slack: all
+       pass
+     - +0.3
+     - 0
+     - +0.9 (FF)
+     - -
+     - -
+     - -
+   * - ``clone-73b7c9f`` (:doc:`function_eco`)
+     - 73b7c9f
+     - 6
+     - ``make signoff`` from a clean clone, stopped after the own checks: the
+       RC step overwrote the ECO folder
+     - +0.2
+     - 0
+     - +2.1 (FF)
+     - -
+     - 0
+     - -
+   * - ``ci-73b7c9f`` (:doc:`function_eco`)
+     - 73b7c9f
+     - 6
+     - CI from a clean clone with an empty HOME: passed in 844 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
