@@ -37,6 +37,21 @@ global_route -start_incremental
 # netlist. Its leaves are the released layout's registers, ports and macros.
 source $::env(ECO_PATCH)
 
+# The database keeps the brackets of instance names escaped, as written from
+# the netlist, so new registers are named that way too and names from the
+# patch are looked up in both forms.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
 set new_nets [dict create]
 set ties 0
 proc patch_net {reference} {
@@ -50,7 +65,7 @@ proc patch_net {reference} {
       return [dict get $new_nets $first]
     }
     pin {
-      set inst [$block findInst $first]
+      set inst [find_instance $first]
       if {$inst eq "NULL"} {
         error "patch: no instance $first in the layout"
       }
@@ -75,7 +90,7 @@ proc patch_net {reference} {
       return $net
     }
     clock {
-      return [[[$block findInst $first] findITerm CLK] getNet]
+      return [[[find_instance $first] findITerm CLK] getNet]
     }
     dbnet {
       set net [$block findNet $first]
@@ -125,7 +140,7 @@ foreach entry $eco_cells {
   if {$master eq "NULL"} {
     error "patch: no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   lappend added_logic $inst
   if {$twin ne ""} {
     lappend added_registers $inst
@@ -137,7 +152,7 @@ foreach entry $eco_cells {
 foreach direction {output input} {
   foreach entry $eco_cells {
     lassign $entry name master_name connections
-    set inst [$block findInst $name]
+    set inst [find_instance $name]
     foreach connection $connections {
       lassign $connection pin reference
       set iterm [$inst findITerm $pin]
@@ -160,7 +175,7 @@ foreach entry $eco_endpoints {
     }
     set iterm [[$driver getInst] findITerm A]
   } else {
-    set inst [$block findInst $target]
+    set inst [find_instance $target]
     if {$inst eq "NULL"} {
       error "patch: no register $target in the layout"
     }

@@ -343,3 +343,36 @@ was stopped before the sign-off command had read the overwritten files. The
 Makefile now points the checks at the ECO's files by name (commit 8d754bb),
 and the same six checks and the RC correlation were run again that way on
 the development build (RC correlation above).
+
+Whole sign-off on ``eco-12`` (``signoff-eco-1``)
+------------------------------------------------
+
+``signoff run signoff/zephyr_sgm_eco.toml -j 8 --record`` on the
+development build of commit 73b7c9f (the same layout as ``eco-12``, not a
+clean clone), started at 23:12. By 00:12 these checks had ended:
+
+.. code-block:: text
+
+   PASS  lock, coverage, size, design, bench, placement, grid, structure,
+         macros, crossings, lvs, electrical, corners
+   PASS  frozen       4 of 4 items passed, 554 s
+   PASS  slack        36 of 36 items passed, 1086 s
+   PASS  equiv        6 of 6 items passed, 1153 s
+   PASS  rtl          7 of 7 items passed, 1998 s
+   FAIL  parasitics   0 of 3 items passed, 1082 s
+         fail SS: 22 of 149214 loaded nets have no or partial parasitics
+         (unrouted or open?): scan_en, _00132_, clknet_leaf_247_clk, ...
+   ERROR power        the parasitics do not fit the layout (instance
+         u_regfile.map_error_step\[3\]$_DFF_P_:SE not found)
+   ERROR ir           (the same)
+
+Mutants, gate simulation, DRC, SDC and the rest had not ended, and the run
+was stopped there. The parasitics and power failures have one cause: the
+database keeps the brackets of instance names escaped, the six new
+registers were created with plain brackets, and the extracted SPEF names
+them escaped, so none of their pins is found and every net on them (the
+scan enable, their clock leaves, data and chain nets) lacks parasitics. The
+stage now creates new registers with escaped names and looks patch names up
+in both forms (commit after 8d754bb). A run of the stage with that change
+named the six registers as the database does; it was not taken to GDS or
+signed off before this record was written.
