@@ -373,6 +373,9 @@ registers were created with plain brackets, and the extracted SPEF names
 them escaped, so none of their pins is found and every net on them (the
 scan enable, their clock leaves, data and chain nets) lacks parasitics. The
 stage now creates new registers with escaped names and looks patch names up
-in both forms (commit after 8d754bb). A run of the stage with that change
-named the six registers as the database does; it was not taken to GDS or
-signed off before this record was written.
+in both forms (commit after 8d754bb). Run ``eco-13`` of the stage with that
+change (commit 14e4c29, to the extracted timing, without the GDS merge)
+names the six registers as the database does (``u_regfile.map_error_step\[2\]$_DFF_P_``
+in the DEF) and gives the figures of ``eco-12`` exactly: +0.24 ps setup at
+SS and +2.11 ps hold at FF, 3,165 cells added, 1,065 removed, 526 resized,
+1,071 moved. It has not been signed off.
