@@ -291,7 +291,7 @@ RC correlation on the ECO layout
 ``make rc-correlation RC_LAYOUT=build/eco/layout RC_DIR=build/eco/rc`` on
 ``eco-12`` fails::
 
-   paths 500, wire arcs 12881 ...
+   paths 500, wire arcs 14374, slack 0.2 to 26.9 ps
    relative error of path wire delay: mean 11.7% (limit 10%), p95 20.2% (limit 20%), signed mean -9.9%
    worst path 407: u_groups.g_group[2].u_align.target[0]$_DFFE_PP_/QN to
      u_lanes.g_lane[1].u_buffer.head_word[57]$_DFFE_PP_/D, extracted 24.06 ps, estimated 16.65 ps (-30.8%)
@@ -319,11 +319,71 @@ a signed mean of -2.4%. Split by arc, the error sits in the ECO's own wires:
      - 4,968
      - 0.954
 
-The released wires keep the release's bias, and the rerouted ones are 15%
-longer in extraction than their estimate, so the incremental route of the
-ECO's nets leaves their guides or detours in the aligners' region. The
-layer RC is not changed for this. The cause in the router's handling of
-those nets is not yet found, and the correlation stays open on the ECO.
+The split by cell hides where the error is, since a released cell's net
+may have been routed again. Split by net instead, comparing each net's
+extracted resistance and segments on ``eco-12`` with the same driver's net
+in release 1.0's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net of the wire arc (500 paths)
+     - Arcs
+     - Extracted (ps)
+     - Estimated (ps)
+     - Estimated / extracted
+   * - routed as in release 1.0 (same resistance and segments)
+     - 4,792
+     - 3,418
+     - 3,418
+     - 1.000
+   * - routed again by the ECO, released driver
+     - 7,332
+     - 5,958
+     - 5,110
+     - 0.858
+   * - new driver
+     - 2,250
+     - 1,504
+     - 1,231
+     - 0.818
+
+With the two rerouted classes taken at their extracted delay, the mean
+would be 3.6% and the 95th percentile 17.9%. So the mean is the rerouted
+nets'. The 95th percentile is also the lane buffers' long nets, which the
+ECO did not touch: ``u_lanes.g_lane[1].u_buffer._5626_`` to ``_5792_/C2``
+extracts 15.04 ps against 8.59 estimated, with the same wire as in
+release 1.0. Those paths were not among release 1.0's 500 worst. Now the
+aligners' targets feed them.
+
+The cause in the rerouted nets: they detour around the released wires,
+which the router loads as fixed. For the 687 rerouted nets with a released
+driver on those paths, the estimate over the extraction is 0.962 for
+capacitance and 1.020 for resistance, against 0.997 and 1.077 for the same
+nets in release 1.0. Per load the detours weigh more. The net of
+``u_groups._10154_/Y`` had one load 0.19 um away in release 1.0. The ECO
+gave it five more loads, and its routed tree now reaches that first load
+(``rebuffer24007/A``) only at the end of a 230 ohm trunk laid towards the
+new ones. The arc extracts 1.44 ps against 0.73 estimated. The 500 paths
+also rest on few arcs. They start at 14 registers (release 1.0: 26), 196 of
+them at ``u_coord.act_group[9]``, and 56 arcs lie on 50 paths or more
+(release 1.0: 20), so a few detoured arcs move hundreds of paths.
+
+Two changes to the stage were tried on ``eco-12``'s patch and neither was
+kept:
+
+- The release route's reserve of a tenth of the tracks, set again before
+  the ECO's global route. The extracted slack after the first route was the
+  same (-10.70 ps), so the reserve was already in effect. The run was stopped.
+- The 852 rerouted nets on paths under +40 ps routed first, so that others
+  give way. That ended at -13.94 ps after the first route and +0.10 ps
+  after repair, and the correlation got worse: a mean of 12.6% and a 95th
+  percentile of 20.9%.
+
+The way left, by reasoning and not tried, is to route the released wires
+around the ECO's nets again. That would take the rerouted nets over the
+goal of 9,500 (9,478 on ``eco-12``). The layer RC is not changed for this.
+The correlation stays failing on the ECO layout, as a listed miss.
 
 Clean-clone run of commit 73b7c9f
 ---------------------------------
@@ -379,3 +439,30 @@ names the six registers as the database does (``u_regfile.map_error_step\[2\]$_D
 in the DEF) and gives the figures of ``eco-12`` exactly: +0.24 ps setup at
 SS and +2.11 ps hold at FF, 3,165 cells added, 1,065 removed, 526 resized,
 1,071 moved. It has not been signed off.
+
+Second whole sign-off on the development build (``signoff-eco-2``)
+------------------------------------------------------------------
+
+``signoff run signoff/zephyr_sgm_eco.toml -j 8`` on the development build
+of commit 4c94abb, started at 00:47. The ECO folder that it read still held
+``eco-12``, since ``eco-13`` had been written to a folder of its own, so
+the run repeats ``signoff-eco-1`` on the same layout and its verdicts say
+nothing of the renamed registers:
+
+.. code-block:: text
+
+   PASS  lock, coverage, design, size, bench, placement, structure, grid,
+         macros, crossings, lvs, electrical, corners
+   PASS  frozen       4 of 4 items passed, 705 s
+   PASS  equiv        6 of 6 items passed, 1307 s
+   PASS  slack        36 of 36 items passed, 1883 s
+   PASS  rtl          7 of 7 items passed, 2487 s
+   FAIL  parasitics   0 of 3 items passed, 1877 s
+         fail SS: 22 of 149214 loaded nets have no or partial parasitics
+         (unrouted or open?): scan_en, _00132_, clknet_leaf_247_clk, ...
+   ERROR power, ir    the parasitics do not fit the layout (instance
+         u_regfile.map_error_step\[3\]$_DFF_P_:SE not found)
+
+It was stopped at 01:37, before mutants, gate simulation, DRC and SDC had
+ended, once the clean-clone record run had built the ECO layout, so that
+one whole sign-off would run at a time.
