@@ -93,6 +93,15 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/8_function.odb scripts/merge_gds.
 
 function-eco: $(ECO_LAYOUT_DIR)/8_function.odb $(ECO_LAYOUT_DIR)/final.gds
 
+# The ECO layout with its cells coloured by what the ECO did to them.
+ECO_CHANGES_PICTURE ?= doc/images/eco_changes.png
+$(ECO_CHANGES_PICTURE): $(ECO_LAYOUT_DIR)/8_function.odb scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	klayout -zz -r scripts/unit_picture.py -rd kit=$(LAYOUT_KIT) -rd def=$(ECO_LAYOUT_DIR)/final.def \
+		-rd changes=$(ECO_LAYOUT_DIR)/8_function_changes.rpt -rd png=$@ -rd width=900
+
+function-eco-picture: $(ECO_CHANGES_PICTURE)
+
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-grid: $(LAYOUT_DIR)/2_grid.odb
 layout-place: $(LAYOUT_DIR)/3_place.odb
@@ -113,4 +122,5 @@ layout-check-case:
 		tests/cases/floorplan/bad_floorplan.def
 
 .PHONY: layout-floorplan layout-grid layout-place layout-picture layout-check layout-check-case \
-	layout-cts layout-route layout-finish layout-eco layout-routed-picture layout-unit-picture function-eco
+	layout-cts layout-route layout-finish layout-eco layout-routed-picture layout-unit-picture function-eco \
+	function-eco-picture
