@@ -253,7 +253,9 @@ differences between the model and the RTL found by reading, and logic that
 no run drove. Three of them (R14, R16 and R18) fail on the released RTL.
 Their fix is the functional ECO in ``eco/``, a patch against the released
 RTL that also adds the ``recovery`` phases that fail without it, so the RTL
-and the bench here stay as released.
+and the bench here stay as released. The ECO layout passed the whole
+sign-off from a clean clone (``signoff-7``, ``runs/signoff_7.rst``), with the
+bench, coverage, mutants and gate simulation run on the patched sources.
 
 .. list-table::
    :header-rows: 1

@@ -364,9 +364,10 @@ cause are a patch in ``eco/``, which make applies to a copy of the sources.
   comparison stops at some differences. New registers are cut out first.
 - ``scripts/eco_cones.py`` writes the patched netlist's logic in front of
   each changed point as a Tcl list. It stops at every net that the released
-  layout already carries, matched on 2,048 random values of the registers,
-  ports and macro outputs (or their complement, through an inverter), and
-  prefers a net that a logic cell drives to a buffered copy.
+  layout already carries: a match on random values of the registers, ports
+  and macro outputs, each leaf with its own odds of a one, is kept only when
+  a SAT miter of the two cones proves it (or its complement, through an
+  inverter). It prefers a net that a logic cell drives to a buffered copy.
 - ``flow/functional_eco.tcl`` reads the released database, removes the
   logic that lost its last reader, places each new cell between the drivers
   of its inputs and the readers of its outputs, pads it by one site and
@@ -374,10 +375,22 @@ cause are a patch in ``eco/``, which make applies to a copy of the sources.
   the shortest scan chains behind the nearest flop on the same clock. The
   repair first sizes and buffers the new logic alone, aiming at +50 ps, and
   then frees the released cells on the paths still under the aim for a
-  second pass. Touched nets are routed incrementally, and the stage fills,
-  extracts and times the result like the finish stage.
+  second pass. Touched nets are routed incrementally and extracted. Up to
+  five rounds then repair the paths still under zero on the extracted
+  wires: the released cells of every path under +40 ps are freed, a
+  register that misses setup with 25 ps of hold or more is clocked about
+  20 ps later through a buffer on its clock pin, and only what changed is
+  routed again. The stage fills, extracts and times the result like the
+  finish stage.
 
-The random match is not a proof: the equivalence of the ECO layout's
-netlist with the patched RTL (``make equivalence-function-eco`` and the
-sign-off's ``equiv`` check) is. The router may also move wires of nets that
-the stage did not touch.
+The equivalence of the ECO layout's netlist with the patched RTL (``make
+equivalence-function-eco`` and the sign-off's ``equiv`` check) is the proof
+of the whole change. The router may also move wires of nets that the stage
+did not touch.
+
+The rerouted nets detour around the released wires, which the router holds,
+so the estimate of their wire delay falls 14 to 18% under the extraction,
+where nets left as released match it. On release 1.0's ECO this took the RC
+correlation over its limits (``runs/function_eco.rst``). A later change
+should expect the same wherever its nets cross a dense region. Check the
+correlation on the ECO layout.

@@ -357,7 +357,12 @@ release 1.0. Those paths were not among release 1.0's 500 worst. Now the
 aligners' targets feed them.
 
 The cause in the rerouted nets: they detour around the released wires,
-which the router loads as fixed. For the 687 rerouted nets with a released
+which the router loads as fixed, in the most crowded part of the die. A
+one-off count of cell area in 20 um squares of ``signoff-7``'s final DEF
+(the same layout as ``eco-12``) puts the added cells where cells cover 73%
+of the square on average, the 96th percentile of the die's squares, whose
+median is 46%; 450 added cells sit in the fullest square, at 84%
+(``doc/images/eco_changes.png``). For the 687 rerouted nets with a released
 driver on those paths, the estimate over the extraction is 0.962 for
 capacitance and 1.020 for resistance, against 0.997 and 1.077 for the same
 nets in release 1.0. Per load the detours weigh more. The net of

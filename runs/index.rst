@@ -456,3 +456,90 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``signoff-eco-1`` (:doc:`function_eco`)
+     - 73b7c9f
+     - 6
+     - whole sign-off on ``eco-12``, development build, stopped after an
+       hour: parasitics failed and power and IR stopped on the new
+       registers' unescaped names
+     - +0.3
+     - 0
+     - +0.9 (FF)
+     - -
+     - -
+     - -
+   * - ``eco-13`` (:doc:`function_eco`)
+     - 14e4c29
+     - 6
+     - functional ECO with escaped names for new registers, to extraction
+     - +0.2
+     - 0
+     - +2.1 (FF)
+     - 58 before rerouting
+     - 0
+     - -
+   * - ``signoff-eco-2`` (:doc:`function_eco`)
+     - 4c94abb
+     - 6
+     - whole sign-off on the development build, which still held ``eco-12``:
+       slack passed, and the same failures as ``signoff-eco-1``; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco-rc-1`` (:doc:`function_eco`)
+     - working copy of 4c94abb
+     - 6
+     - ECO stage with the release route's track reserve set again: the same
+       slack after the first route; stopped
+     - -10.7 (first route)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco-rc-2`` (:doc:`function_eco`)
+     - working copy of 4c94abb
+     - 6
+     - ECO stage with critical rerouted nets routed first: RC correlation
+       12.6% and 20.9%, worse; not kept
+     - +0.1
+     - 0
+     - +2.3 (FF)
+     - -
+     - -
+     - -
+   * - ``signoff-7`` (:doc:`signoff_7`)
+     - 4c94abb
+     - 6
+     - ``make signoff`` with ``--record`` from a clean clone on the ECO
+       layout: SIGNOFF PASS, six own checks pass, RC correlation fails
+     - +0.3
+     - 0
+     - +2.2 (FF)
+     - -
+     - 0 beyond stock
+     - -
+   * - ``release-1.1`` (:doc:`release_1_1`)
+     - 911cbdf
+     - 6
+     - whole sign-off with ``--release`` on the ECO layout: SIGNOFF PASS,
+       30 checks, record 18 of 18
+     - +0.3
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 beyond stock
+     - -
+   * - ``ci-911cbdf`` (:doc:`release_1_1`)
+     - 911cbdf
+     - 6
+     - CI from a clean clone with an empty HOME: passed in 613 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -24,8 +24,9 @@ them ``record``, whose 18 items hold the run's figures within 2% of
    figures: ... setup_slack_ns=0.044217 hold_slack_ns=0.001572 power_mw=101.67 die_area_um2=80935 ...
    SIGNOFF PASS zephyr_sgm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal those of ``signoff-6``. Commit ad56acd carries the tag
-``v1.0``.
+Its figures equal those of ``signoff-6``. Release 1.0 is named by commit
+ad56acd. An earlier version of this record said that the commit carried the
+tag ``v1.0``, but the repository has no such tag.
 
 CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
 bea6167, with an empty HOME and no kit variables set, in 688 s on an
