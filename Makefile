@@ -11,6 +11,9 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_RECTIFY := eco/rectify.toml
+ECO_ANNOTATED_SYNTH_DIR := $(ECO_DIR)/annotated/synth
+ECO_ANNOTATED_NETLIST := $(ECO_ANNOTATED_SYNTH_DIR)/$(TOP).v
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 all: synth
@@ -116,7 +119,17 @@ ECO_CHECK_SETTINGS := SCAN_NETLIST=$(ECO_LAYOUT_DIR)/8_function.v SCAN_REPORT=$(
 	CLOCK_REPORT=$(ECO_LAYOUT_DIR)/8_function_clock.rpt RC_LAYOUT=$(ECO_LAYOUT_DIR) RC_DIR=$(ECO_DIR)/rc \
 	MARGIN_FILES=final=$(ECO_LAYOUT_DIR)/8_function.log
 
-signoff:
+# The functional ECO proves its matches with the Python package python-sat
+# and reads its settings with tomllib (Python 3.11 or later). make signoff
+# checks both first, so that a machine without them stops in its first
+# second rather than at the ECO stage.
+ECO_PYTHON ?= python3
+eco-prerequisites:
+	@$(ECO_PYTHON) -c 'import sys; sys.exit(0 if sys.version_info >= (3, 11) else "FAIL: the functional ECO needs Python 3.11 or later, for tomllib")'
+	@$(ECO_PYTHON) -c 'import pysat.solvers' 2>/dev/null || \
+		{ echo "FAIL: the functional ECO needs the Python package python-sat (module pysat): $(ECO_PYTHON) -m pip install python-sat"; exit 1; }
+
+signoff: eco-prerequisites
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout-eco
@@ -145,4 +158,4 @@ CI_CASES := layout-check-case bench-reset-case clock-check-case rc-correlation-c
 
 ci: function model-test layout-place layout-check equivalence-layout early $(CI_CASES)
 
-.PHONY: all kit bench function bench-lanes model-test early views signoff ci
+.PHONY: all kit bench function bench-lanes model-test early views signoff ci eco-prerequisites

@@ -16,10 +16,19 @@ $(ECO_DIR)/design.json: $(STAMP_DIR)/eco_source.sha
 	cd $(ECO_SOURCE) && python3 model/gen_cases.py --runs $(ECO_CASE_RUNS)
 	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
 
-# The new logic in front of each changed point, for the layout
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(LAYOUT_DIR)/7_eco.odb scripts/eco_cones.py scripts/netlist.py
-	python3 scripts/eco_cones.py --points $< --new $(ECO_SYNTH_NETLIST) --new-registers $(ECO_SYNTH_DIR)/registers.tsv \
-		--old-registers $(SYNTH_DIR)/registers.tsv --macro fakeram7_64x256:rd_out --layout $(LAYOUT_DIR)/7_eco.v \
+# The patched copy with the wires of the rectification kept as nets
+$(ECO_DIR)/annotated/stamp: $(ECO_DIR)/design.json $(ECO_RECTIFY) scripts/eco_annotate.py
+	python3 scripts/eco_annotate.py $(ECO_SOURCE) --spec $(ECO_RECTIFY) --out $(ECO_DIR)/annotated
+	@touch $@
+
+# The patch at the change's own points, with its proof against the patched
+# synthesis
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(LAYOUT_DIR)/7_eco.odb $(ECO_ANNOTATED_NETLIST) $(ECO_SYNTH_NETLIST) \
+		$(ECO_RECTIFY) scripts/eco_rectify.py scripts/eco_cones.py scripts/netlist.py | eco-prerequisites
+	python3 scripts/eco_rectify.py --spec $(ECO_RECTIFY) --lanes $(LANES) --points $< \
+		--layout $(LAYOUT_DIR)/7_eco.v --old-registers $(SYNTH_DIR)/registers.tsv \
+		--annotated $(ECO_ANNOTATED_NETLIST) --annotated-registers $(ECO_ANNOTATED_SYNTH_DIR)/registers.tsv \
+		--new $(ECO_SYNTH_NETLIST) --new-registers $(ECO_SYNTH_DIR)/registers.tsv --macro fakeram7_64x256:rd_out \
 		$(addprefix --liberty ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) --tcl $@ --summary $(ECO_DIR)/patch.json
 
 eco-source: $(ECO_DIR)/design.json

@@ -33,8 +33,9 @@ remove_fillers
 global_route -start_incremental
 
 # PATCH
-# The new logic in front of each changed register, from the resynthesized
-# netlist. Its leaves are the released layout's registers, ports and macros.
+# The rectification: new logic at the change's own points, from the
+# annotated patched copy, and the pins of the released layout that move to
+# it. Its leaves are the released layout's nets, registers, ports and macros.
 source $::env(ECO_PATCH)
 
 # The database keeps the brackets of instance names escaped, as written from
@@ -163,7 +164,7 @@ foreach direction {output input} {
   }
 }
 
-# Each changed point leaves its old logic and takes the new.
+# Each moved pin leaves its old net and takes the new logic.
 set released_nets {}
 foreach entry $eco_endpoints {
   lassign $entry kind target pin reference
@@ -177,7 +178,7 @@ foreach entry $eco_endpoints {
   } else {
     set inst [find_instance $target]
     if {$inst eq "NULL"} {
-      error "patch: no register $target in the layout"
+      error "patch: no instance $target in the layout"
     }
     set iterm [$inst findITerm $pin]
   }
@@ -302,24 +303,9 @@ global_connect
 # cannot be routed.
 set_placement_padding -instances [get_cells {eco_cell_* eco_not_* eco_tie_*}] -left 1 -right 1
 
-# SPREADING
-# The springs put the new logic of all eight aligners at one spot, where
-# its wires could not be routed. With every released cell locked, an
-# incremental global placement spreads the new cells into the room around.
-set spread_locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend spread_locked $inst
-  }
-}
-global_placement -incremental
-foreach inst $spread_locked {
-  $inst setPlacementStatus PLACED
-}
-
 # LEGALIZATION
-proc legalize_new_cells {{reference ""}} {
+# Released cells stay where they are, but those named in free.
+proc legalize_new_cells {{reference ""} {free {}}} {
   global block before
   if {$reference eq ""} {
     set reference $before
@@ -327,7 +313,7 @@ proc legalize_new_cells {{reference ""}} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $reference $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $reference $name] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $free $name]} continue
     if {[dict get $reference $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -339,6 +325,47 @@ proc legalize_new_cells {{reference ""}} {
   }
 }
 legalize_new_cells
+
+# ROOM
+# A new cell that legalization put more than 3 um from its place between its
+# drivers and readers goes back to that place, and the released cells within
+# 2 um of it may move aside in a second legalization.
+set micron [$block getDbUnitsPerMicron]
+set span [expr {2 * $micron}]
+set buckets [dict create]
+foreach other [$block getInsts] {
+  if {![dict exists $before [$other getName]] || [$other getPlacementStatus] ne "PLACED"} continue
+  if {[[$other getMaster] isSequential] || [[$other getMaster] getType] ne "CORE"} continue
+  lassign [$other getLocation] other_x other_y
+  dict lappend buckets "[expr {$other_x / $span}] [expr {$other_y / $span}]" $other
+}
+set free [dict create]
+set crowded 0
+foreach inst $added_logic {
+  lassign [dict get $places [$inst getName]] x y
+  lassign [$inst getLocation] placed_x placed_y
+  if {abs($placed_x - $x) + abs($placed_y - $y) <= 3 * $micron} continue
+  incr crowded
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  set column [expr {round($x) / $span}]
+  set row [expr {round($y) / $span}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $buckets $key]} continue
+      foreach other [dict get $buckets $key] {
+        lassign [$other getLocation] other_x other_y
+        if {abs($other_x - $x) <= $span && abs($other_y - $y) <= $span} {
+          dict set free [$other getName] 1
+        }
+      }
+    }
+  }
+}
+if {$crowded > 0} {
+  legalize_new_cells "" $free
+}
+puts "room: $crowded new cells more than 3 um from their place, [dict size $free] released cells around them freed"
 
 # SCAN
 # Each new register goes into the shortest chain, behind the nearest flop

@@ -18,21 +18,24 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.0's abstract stays valid for the chip"
 
 # SIZE OF THE CHANGE
-# From the patch: 1,916 cells of new logic, ties and inverters, twice that
-# for the repair's buffers and sizes; the 1,010 cells that its sweep removes
-# and a quarter more; moves and rerouted nets at five times the new cells.
+# Set from the rectification before the layout run (build/eco/patch.json):
+# 264 cells from the patch (197 of new logic, 6 registers and 61 inverters
+# for readers of a complement), and as many again for the repair's buffers
+# and hold cells; the 66 released cells that lose every reader, and half as
+# many again; five released cells moved aside for each cell of the patch; and
+# three nets routed again for each cell added or moved within those goals.
 [[goal]]
 figure = "cells_added"
-max = 3800
+max = 530
 
 [[goal]]
 figure = "cells_removed"
-max = 1300
+max = 100
 
 [[goal]]
 figure = "cells_moved"
-max = 9500
+max = 1320
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9500
+max = 5550
