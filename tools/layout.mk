@@ -46,6 +46,9 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(STAMP_DIR)/route.sha $(LAYO
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(STAMP_DIR)/finish.sha $(LAYOUT_KIT)
 	$(LAYPNR) -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl
 
+# With LAYOUT_DIR set to the functional ECO's folder (make views), that
+# folder's files have their own rules below, so these are left out.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT_DIR)))
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha $(LAYOUT_KIT)
 	$(LAYPNR) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 
@@ -54,6 +57,7 @@ $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb scripts/merge_gds.py
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.gds
 	cp $< $@
+endif
 
 # The placement tool draws no pictures, so the open viewer takes the DEF.
 $(LAYOUT_PICTURE): $(LAYOUT_DIR)/3_place.odb $(STAMP_DIR)/picture.sha

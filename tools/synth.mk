@@ -50,6 +50,10 @@ synth-unit: $(KIT_DIR)/kit.tcl
 	@grep -h "FLOW-040" $(UNIT_DIR)/synth.log
 	@column -t $(UNIT_DIR)/unit_counts.tsv
 
+# The annotated copy of the rectification, with the same script and settings
+$(ECO_ANNOTATED_NETLIST): $(ECO_DIR)/annotated/stamp $(STAMP_DIR)/synth_l$(LANES).sha $(KIT_DIR)/kit.tcl
+	$(call synthesize,$(ECO_ANNOTATED_SYNTH_DIR),$(addprefix $(ECO_DIR)/annotated/,$(patsubst $(ECO_SOURCE)/%,%,$(ECO_DESIGN_FILES))))
+
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 .PHONY: synth synth-unit eco-synth
