@@ -31,6 +31,16 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(LAYOUT_DIR)/7_eco.odb $(ECO_ANNOTA
 		--new $(ECO_SYNTH_NETLIST) --new-registers $(ECO_SYNTH_DIR)/registers.tsv --macro fakeram7_64x256:rd_out \
 		$(addprefix --liberty ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) --tcl $@ --summary $(ECO_DIR)/patch.json
 
+# A wrong rectification must be refused by the proof (tests/cases/eco).
+function-eco-case: $(ECO_DIR)/points.txt $(LAYOUT_DIR)/7_eco.odb $(ECO_ANNOTATED_NETLIST) $(ECO_SYNTH_NETLIST) | eco-prerequisites
+	@mkdir -p $(ECO_DIR)/case
+	$(call refused,python3 scripts/eco_rectify.py --spec tests/cases/eco/rectify_wrong_group.toml --lanes $(LANES) \
+		--points $< --layout $(LAYOUT_DIR)/7_eco.v --old-registers $(SYNTH_DIR)/registers.tsv \
+		--annotated $(ECO_ANNOTATED_NETLIST) --annotated-registers $(ECO_ANNOTATED_SYNTH_DIR)/registers.tsv \
+		--new $(ECO_SYNTH_NETLIST) --new-registers $(ECO_SYNTH_DIR)/registers.tsv --macro fakeram7_64x256:rd_out \
+		$(addprefix --liberty ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) --tcl $(ECO_DIR)/case/patch.tcl \
+		--summary $(ECO_DIR)/case/patch.json,differ from the patched synthesis)
+
 eco-source: $(ECO_DIR)/design.json
 
-.PHONY: eco-source
+.PHONY: eco-source function-eco-case

@@ -476,10 +476,13 @@ foreach chain [lsort -integer [dict keys $chain_length]] {
 close $report
 
 # REPAIR
-# The new logic is timed on estimated wires, and only what it breaks is
-# repaired. scan_en is released for the design limits as in the other stages.
-# The released cells are held, so the repairs size and buffer the new logic
-# and its nets only.
+# The released nets keep their extracted parasitics, and only the nets that
+# the patch made or changed are estimated, so the repair sees what the new
+# logic breaks. Estimating every net from the placement showed the released
+# layout at -192 ps, and the repair put 1,011 buffers on released paths that
+# meet timing on their wires (run eco-14). scan_en is released for the design
+# limits as in the other stages. The released cells are held, so the repairs
+# size and buffer the new logic and its nets only.
 set held [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -487,8 +490,9 @@ foreach inst [$block getInsts] {
     dict set held [$inst getName] 1
   }
 }
-estimate_parasitics -placement
 report_slack_by_corner "with the new logic placed"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 1 -fields {capacitance slew fanout} -digits 1
 unset_case_analysis $scan_enable_port
 repair_design
 set_case_analysis 0 $scan_enable_port

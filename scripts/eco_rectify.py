@@ -452,7 +452,16 @@ def main():
     changed_nets = [net for name, _, _ in entries for pin, net in patched.pins[name][1].items()
                     if patched.is_output(patched.pins[name][0], pin)]
     changed_nets += [patched.pins[name][1][pin] for name, pin, _ in resolved]
-    reached = sorted(patched.reached(changed_nets))
+    # The changed points themselves are proved too, also those that no
+    # change reaches, which would otherwise keep their released logic unseen.
+    reached = set(patched.reached(changed_nets))
+    for point in read_points(arguments.points):
+        instance = point.split(' ')[0].rsplit(':', 1)[0]
+        if instance in patched.pins and 'D' in patched.pins[instance][1]:
+            reached.add((instance, 'D'))
+        else:
+            sys.exit(f'FAIL: changed point {instance} has no data pin in the layout')
+    reached = sorted(reached)
     proof = Miter(functions)
     failed = []
     for found in reached:
