@@ -9,8 +9,178 @@ group waited on the head of a lane that had left it. Their fixes and the
 RTL, scripts and database stay as they are, and ``make function-eco`` brings
 the patch into its routed database.
 
-How the stage works
--------------------
+Release 1.2 takes the same patch at the RTL change's own points. Release
+1.1 (commit 911cbdf, runs ``eco-1`` to ``eco-13`` and ``signoff-7`` below)
+copied the patched synthesis's logic back from each changed register, which
+built the whole cone behind the change anew. Its layout stays rebuildable
+from its own commit.
+
+Rectification at the change's points (release 1.2)
+--------------------------------------------------
+
+What the RTL change adds, and where the layout takes it:
+
+- In each of the eight aligners, the first-target logic (``act_present``,
+  ``act_ready``, ``first_mfc``) reads ``act_staying``, the member mask
+  ``act_in_group & (shd_in_group | ~commit_valid)``, where it read
+  ``act_in_group``. The table and the flush scope still read
+  ``act_in_group``.
+- Each group's ``group_started`` as the resize coordinator reads it is
+  ``frame_started | group_passed``, with ``group_passed`` an eight-bit
+  compare of the target with the committed frame, the ``ALIGN`` state and
+  the shadow flag. The coordinator reads it only into its registers
+  ``group_started_in[g]``.
+- The map-error event is four bits wide, not saturated at three, through
+  ``ev_map_error``, ``map_error_event`` and ``map_error_step`` (six new
+  flops), into the ``MAP_ERRORS`` counter and the interrupt.
+
+``eco/rectify.toml`` names these points and ``scripts/eco_rectify.py``
+writes the patch:
+
+- A copy of the patched sources keeps the wires ``act_staying``,
+  ``shd_in_group``, ``target_shadow``, ``frame_started``, ``group_passed``
+  and ``error_count`` as nets (``scripts/eco_annotate.py``) and is
+  synthesized with the design's script. Only this analysis reads it.
+- Move: for each aligner and lane, every net of the layout that carries
+  ``act_in_group`` or its complement is found by a SAT proof against the
+  signal written over the released registers (synthesis keeps no name for
+  it). A reader of those nets whose logic reaches only that aligner's
+  ``target``, ``state`` and ``table_fresh`` registers takes ``act_staying``
+  (through an inverter where it read the complement). A reader that also
+  reaches other registers keeps ``act_in_group``: these are the flush scope
+  and owned-lane logic, whose resync also reaches the target and state.
+- Rebuild: the data logic of ``group_started_in[g]``, of the map-error
+  registers and counter bits that changed, of ``irq_status[6]`` and of the
+  six new flops is copied from the annotated copy back to the nearest nets
+  that the layout carries.
+- Every layout net that the new logic takes is proved equal (or
+  complementary) by a SAT miter over the registers, ports and macro outputs
+  that both netlists share. After the patch is applied to the layout
+  netlist, every register, port and macro pin that a change reaches, and
+  every changed point that the comparison of the two syntheses listed, is
+  proved equal to the patched synthesis by a SAT miter.
+
+Its output for release 1.0's layout: 197 cells of new logic (55 for the
+first target, 95 for the started groups, 47 for the map errors), 6 new
+registers and 61 inverters for readers of a complement, 264 cells in all;
+196 pins moved to them; 198 layout nets taken; 66 released cells that lose
+every reader and go. The proof passed on all 119 points. Of the 48 moves,
+171 reader pins took ``act_staying``, 52 kept ``act_in_group``, and 103
+kept it that also reach the listed registers. Nothing needed a copy of a
+released cell.
+
+``make function-eco-case`` runs the same script with
+``tests/cases/eco/rectify_wrong_group.toml``, where each aligner takes the
+next group's members as its old signal, and requires the proof to refuse
+it. It did: 80 of 111 points differ from the patched synthesis (exit 1),
+all of them aligner registers.
+
+The stage ``flow/functional_eco.tcl`` then removes the logic without
+readers, places each new cell at the mean place of its drivers and readers,
+legalizes it with every released cell locked, and frees the released cells
+within 2 um of a new cell that legalization put more than 3 um away, for a
+second legalization. It puts the new registers into the shortest scan
+chains, repairs design rules, setup and hold with the released cells held
+(and those on paths under +50 ps freed for a second setup repair), routes
+the nets of every changed cell incrementally, extracts, and repairs on the
+extracted wires in up to five rounds while setup at SS is negative. A
+register is clocked later only in such a round and only if it still misses
+setup there; the log names each.
+
+The goals on the change's size were set in
+``signoff/zephyr_sgm_eco.toml`` from this patch before the first layout run
+and not changed after: cells added 530 (the 264 and as many again for
+repair), cells removed 100 (66 and half again), cells moved 1,320 (five for
+each cell of the patch), nets rerouted 5,550 (three for each cell added or
+moved within those goals).
+
+Runs of the rectification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All start from release 1.0's layout ``flow-v9`` with 4 threads and 8
+routing threads. Figures from the stage's log: setup at SS and hold at FF
+extracted (OpenRCX, as in sign-off); cells added, removed, resized and
+moved and nets routed again as the stage counts them; RC correlation over
+the 500 worst setup paths (``make rc-correlation`` on the ECO folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup SS / hold FF (ps)
+     - Added, removed, resized, moved
+     - Nets routed again
+     - RC mean / p95
+   * - release 1.0 (``signoff-6``)
+     - none
+     - +43.5 / +1.6
+     - -
+     - -
+     - 7.5% / 19.8%
+   * - release 1.1 (``eco-13``, ``signoff-7``)
+     - cones copied back from the registers
+     - +0.2 / +2.1
+     - 3,165, 1,065, 526, 1,071
+     - 7,815 (9,478 by sign-off)
+     - 11.7% / 20.2%
+   * - ``eco-14``
+     - rectification, every net estimated from the placement for the first
+       repair
+     - +27.5 / +1.6
+     - 1,401, 67, 10, 173
+     - 3,064
+     - not measured
+   * - ``eco-15``
+     - as ``eco-14``, released nets kept on their extracted parasitics
+     - +18.1 / +3.3
+     - 286, 66, 91, 0
+     - 836
+     - 8.4% / 19.3%
+   * - ``eco-16``
+     - as ``eco-15``, worst paths printed after placement
+     - +18.1 / +3.3
+     - 286, 66, 91, 0
+     - 836
+     - (same layout as ``eco-15``)
+   * - ``eco-17``
+     - as ``eco-16``, register outputs taken from the nearest copy of their
+       buffer tree; not kept
+     - +17.4 / +3.5
+     - 287, 66, 93, 1
+     - 855
+     - not measured
+   * - ``eco-18``
+     - as ``eco-16``, the proof also over every listed changed point
+     - +18.1 / +3.3
+     - 286, 66, 91, 0
+     - 836
+     - (same final DEF as ``eco-15``)
+
+``eco-14`` went over the goal on cells added (1,401 against 530): 1,011
+of them were setup buffers on released paths. With every net estimated from
+the placement, the released layout read -192 ps at SS, so the first repair
+worked on paths that meet timing on their extracted wires. From ``eco-15``
+on, released nets keep their extracted parasitics and only the nets that
+the patch changed are estimated. The goal was not raised.
+
+The first report after placement in ``eco-16`` reads -764 ps at SS. The
+path is real on the unrouted patch: ``u_coord.commit_valid``'s output now
+drives its 6 released loads and 48 gates of the patch, 242 fF
+at a slew of 1.5 ns. The design-rule repair that follows buffers that net
+and five others (12 buffers), and the setup repair finishes at +21.6 ps on
+estimated wires. ``eco-17`` took register outputs from the copy of their
+buffer tree that already serves the reading unit; ``commit_valid`` has no
+such copy of the needed polarity, and the figures did not improve, so the
+change was dropped.
+
+No run clocked a register later: the extracted setup at SS was positive
+after the first route in every run, so no repair round ran. The worst
+setup paths of ``eco-15`` end at group 7's ``target[6]`` (+18.1 ps) and
+group 0's packer slot (+18.8 ps).
+
+How release 1.1's stage worked
+------------------------------
 
 - The patched copy is synthesized with the design's own script.
 - The released and the patched netlists are compared register by register.
@@ -35,8 +205,8 @@ No tool computes the functional patch, and the random match is not a
 proof. ``make equivalence-function-eco`` and sign-off's ``equiv`` check
 compare the final netlist with the patched RTL.
 
-Runs
-----
+Release 1.1's runs
+------------------
 
 All runs start from the release layout ``flow-v9`` of ``signoff-6``, with
 4 threads and 8 routing threads (6 in ``eco-8`` and ``eco-9``). Runs
