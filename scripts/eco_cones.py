@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
-import json
 import random
 import re
 import sys
@@ -356,237 +355,26 @@ def cut_registers(arguments):
     print(f'eco cones: {len(added)} new registers cut and {len(frees)} points freed for the comparison')
 
 
+def leaf_value(leaf):
+    # Values of a leaf in every run: constants as they are, the rest biased
+    # random words.
+    if leaf[0] == 'const':
+        return MASK if leaf[1] == '1' else 0
+    return biased_word(repr(leaf))
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Writes the new logic in front of each changed point as a '
-                                     'patch for the routed layout.')
-    parser.add_argument('--points', help='changed points, one INSTANCE:data or port a line')
-    parser.add_argument('--old', help='released netlist, with --cut-old and --cut-new')
-    parser.add_argument('--cut-old')
-    parser.add_argument('--cut-new')
+    parser = argparse.ArgumentParser(description='Writes copies of the released and the patched netlist for '
+                                     'their register-by-register comparison, with the registers that only the '
+                                     'patch has cut out and the points found so far freed.')
+    parser.add_argument('--old', required=True, help='released netlist')
+    parser.add_argument('--cut-old', required=True)
+    parser.add_argument('--cut-new', required=True)
     parser.add_argument('--free-points', help='points found so far, whose data pins become inputs')
     parser.add_argument('--new', required=True)
     parser.add_argument('--new-registers', required=True)
     parser.add_argument('--old-registers', required=True)
-    parser.add_argument('--macro', action='append', default=[], help='CELL:OUTPUT,OUTPUT')
-    parser.add_argument('--layout', help='netlist of the released layout, whose nets the new logic reuses')
-    parser.add_argument('--liberty', action='append', default=[])
-    parser.add_argument('--tcl')
-    parser.add_argument('--summary')
-    arguments = parser.parse_args()
-    if arguments.cut_new:
-        cut_registers(arguments)
-        return
-
-    macros = {}
-    for entry in arguments.macro:
-        cell, outputs = entry.split(':')
-        macros[cell] = set(outputs.split(','))
-    try:
-        new = Design(arguments.new, arguments.new_registers, macros)
-    except NetlistError as error:
-        sys.exit(f'FAIL: {error}')
-
-    # REGISTERS
-    # Registers pair by their source name, since the suffix that synthesis adds
-    # follows the register's enable and reset. New registers come with the
-    # patch, and none may go.
-    old_source_of = registers(arguments.old_registers)
-    removed = sorted(set(old_source_of.values()) - set(new.source_of.values()))
-    if removed:
-        sys.exit(f'FAIL: the new netlist removes registers {removed[:5]}, and this stage only adds them')
-    instance_of = {source: name for name, source in old_source_of.items()}
-    added_registers = sorted(name for name, source in new.source_of.items() if source not in instance_of)
-    for name in added_registers:
-        instance_of[new.source_of[name]] = name
-
-    # CHANGED POINTS
-    ends = []
-    for point in read_points(arguments.points):
-        point = point.split(' ')[0]
-        if ':' not in point:
-            if point not in new.netlist.ports and point.split('[')[0] not in new.netlist.ports:
-                sys.exit(f'FAIL: {point} is neither a register point nor a port')
-            ends.append(('port', point, '', new.resolve(point)))
-            continue
-        instance, kind = point.rsplit(':', 1)
-        if instance not in new.pins:
-            sys.exit(f'FAIL: {instance} is not in {arguments.new}')
-        cell, pins = new.pins[instance]
-        pin = {'data': 'D'}.get(kind) if cell.startswith('DFF') else None
-        if pin is None or pin not in pins:
-            sys.exit(f'FAIL: no rule for the point {point} on a {cell}')
-        source = new.source_of.get(instance)
-        if source is None:
-            sys.exit(f'FAIL: {instance} is not in the register record')
-        ends.append(('pin', instance_of[source], pin, pins[pin]))
-
-    # Points that read a new register had no partner to be compared with, so
-    # each of them takes new logic too.
-    listed = {(target, pin) for kind, target, pin, _ in ends}
-    new_outputs = [net for name in added_registers for pin, net in new.pins[name][1].items()
-                   if new.is_output(new.pins[name][0], pin)]
-    for found in sorted(new.reached(new_outputs)):
-        if found[0] == 'port':
-            if (found[1], '') not in listed:
-                ends.append(('port', found[1], '', new.resolve(found[1])))
-            continue
-        name, pin = found
-        if name in added_registers:
-            continue
-        target = instance_of[new.source_of[name]] if name in new.source_of else name
-        if (target, pin) not in listed:
-            ends.append(('pin', target, pin, new.pins[name][1][pin]))
-            listed.add((target, pin))
-
-    # REUSED NETS
-    # The new logic stops at every net that the released layout already
-    # carries. Both netlists are run on the same random values of registers,
-    # ports and macro outputs, each leaf with its own odds of a one in each
-    # batch, and a net of the new logic whose values equal those of a layout
-    # net, or their complement, is taken from that net. With even odds alone,
-    # nets of the new aligner logic matched layout nets that differ from them
-    # only in rare cases.
-    # Nets that are nearly constant on these values are never matched. A wrong
-    # match shows in the equivalence of the final layout with the patched RTL.
-    reused = {}
-    if arguments.layout:
-        functions = read_functions(arguments.liberty)
-        try:
-            layout = Design(arguments.layout, arguments.old_registers, macros)
-        except NetlistError as error:
-            sys.exit(f'FAIL: {error}')
-
-        def leaf_value(leaf):
-            if leaf[0] == 'const':
-                return MASK if leaf[1] == '1' else 0
-            return biased_word(repr(leaf))
-        try:
-            layout_values = layout.simulate(functions, leaf_value)
-            new_values = new.simulate(functions, leaf_value)
-        except NetlistError as error:
-            sys.exit(f'FAIL: {error}')
-        # Of several nets with the same values, the one that a logic cell
-        # drives is taken, not a buffered copy that may lie far away.
-        table = {}
-        for net, value in layout_values.items():
-            if net.startswith("1'") or layout.leaf(net) is not None and layout.leaf(net)[0] == 'const':
-                continue
-            driver = layout.drivers.get(net)
-            copy = driver is not None and re.match(r'(BUF|HB|INV)', layout.pins[driver[0]][0]) is not None
-            if value not in table or (table[value][1] and not copy):
-                table[value] = (net, copy)
-        table = {value: net for value, (net, _) in table.items()}
-        lowest = WIDTH // 64
-        for net, value in new_values.items():
-            ones = bin(value).count('1')
-            if ones < lowest or ones > WIDTH - lowest or new.leaf(net) is not None:
-                continue
-            if value in table:
-                reused[net] = ('dbnet', table[value])
-            elif value ^ MASK in table:
-                reused[net] = ('dbnot', table[value ^ MASK])
-
-        # Random values miss differences that need a rare conjunction of
-        # leaves (the aligners' new target logic matched old nets that way),
-        # so every match is proved by a SAT miter of the two cones over shared
-        # leaves, and dropped unless the miter is unsatisfiable.
-        # The proof runs only on the nets where the new logic would stop.
-        miter = Miter(functions)
-        proved = {}
-
-        def stops(net):
-            if net not in reused:
-                return False
-            if net not in proved:
-                kind, layout_net = reused[net]
-                proved[net] = miter.equal(new, net, layout, layout_net, kind == 'dbnot')
-            return proved[net]
-    else:
-        proved = {}
-
-        def stops(net):
-            return False
-
-    # NEW LOGIC
-    # A new register takes its clock from an old register on the same clock
-    # net, so it joins that register's leaf of the tree.
-    cells = set()
-    for _, _, _, net in ends:
-        new.cone(net, cells, stops)
-    peers = {}
-    for name in added_registers:
-        cell, pins = new.pins[name]
-        for pin, net in pins.items():
-            if pin != 'CLK' and not new.is_output(cell, pin):
-                new.cone(net, cells, stops)
-        peer = [other for other, (_, other_pins) in new.pins.items()
-                if other not in added_registers and other in new.source_of and other_pins.get('CLK') == pins['CLK']]
-        if not peer:
-            sys.exit(f'FAIL: no old register shares the clock of {name}')
-        base = new.source_of[name].split('[')[0]
-        module = base.rsplit('/', 1)[0]
-
-        def closeness(other):
-            source = new.source_of[other]
-            return (source.rsplit('/', 1)[0] != module, source.split('[')[0] != base, source)
-        peers[name] = instance_of[new.source_of[min(peer, key=closeness)]]
-    nets = {}
-
-    used = set()
-
-    def reference(net):
-        leaf = new.leaf(net)
-        if leaf is None and proved.get(net) and net not in [end[3] for end in ends]:
-            used.add(net)
-            return [reused[net][0], reused[net][1].lstrip('\\')]
-        if leaf is None:
-            return ['net', nets.setdefault(net, f'eco_net_{len(nets)}')]
-        if leaf[0] == 'reg':
-            return ['pin', instance_of[leaf[1]], leaf[2]]
-        if leaf[0] == 'cell':
-            return ['pin', leaf[1], leaf[2]]
-        return list(leaf)
-
-    def words(items):
-        return '{' + ' '.join('{' + str(item) + '}' for item in items) + '}'
-
-    names = {name: f'eco_cell_{index}' for index, name in enumerate(sorted(cells))}
-    names.update({name: name for name in added_registers})
-    with open(arguments.tcl, 'w') as stream:
-        stream.write('# Written by scripts/eco_cones.py\n')
-        stream.write('set eco_cells {\n')
-        for name in sorted(cells) + added_registers:
-            cell, pins = new.pins[name]
-            # An output always drives a net of its own, also where the layout
-            # carries the same function: a cell with two outputs is copied
-            # for one of them, and its other output must not drive a layout net.
-            def pin_reference(pin, value):
-                if name in peers and pin == 'CLK':
-                    return ['clock', peers[name]]
-                if new.is_output(cell, pin):
-                    return ['net', nets.setdefault(value, f'eco_net_{len(nets)}')]
-                return reference(value)
-            connections = ' '.join('{' + pin + ' ' + words(pin_reference(pin, value)) + '}'
-                                   for pin, value in sorted(pins.items()))
-            stream.write(f'  {{{{{names[name]}}} {cell} {{{connections}}}}}\n')
-        stream.write('}\nset eco_endpoints {\n')
-        for kind, target, pin, net in ends:
-            stream.write(f'  {{{kind} {{{target}}} {{{pin}}} {words(reference(net))}}}\n')
-        stream.write('}\n')
-
-    summary = {
-        'points_changed': len(ends),
-        'registers_changed': len({target for kind, target, _, _ in ends if kind == 'pin'}),
-        'registers_added': added_registers,
-        'cells_of_new_logic': len(cells),
-        'nets_of_new_logic': len(nets),
-        'layout_nets_reused': len(used),
-        'points': [f'{target} {pin}'.strip() for _, target, pin, _ in ends],
-    }
-    with open(arguments.summary, 'w') as stream:
-        json.dump(summary, stream, indent=2)
-    print(f'eco cones: {len(ends)} points changed, {len(cells)} cells and {len(nets)} nets of new logic, '
-          f'{len(used)} layout nets reused, {sum(1 for value in proved.values() if not value)} matches refuted')
+    cut_registers(parser.parse_args())
 
 
 if __name__ == '__main__':

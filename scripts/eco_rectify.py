@@ -23,7 +23,7 @@ import re
 import sys
 import tomllib
 
-from eco_cones import (MASK, WIDTH, Design, Miter, biased_word, read_functions, read_points, registers)
+from eco_cones import MASK, WIDTH, Design, Miter, leaf_value, read_functions, read_points
 from netlist import NetlistError
 
 PASS_THROUGH = re.compile(r'^(BUF|HB|INV)')
@@ -170,10 +170,6 @@ def main():
     # SIGNATURES
     # Both netlists run on the same biased random values of the shared leaves.
     # A match is only a candidate: each is proved by a SAT miter.
-    def leaf_value(leaf):
-        if leaf[0] == 'const':
-            return MASK if leaf[1] == '1' else 0
-        return biased_word(repr(leaf))
     try:
         layout_values = layout.simulate(functions, leaf_value)
         annotated_values = annotated.simulate(functions, leaf_value)
