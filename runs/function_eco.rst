@@ -158,11 +158,13 @@ the 500 worst setup paths (``make rc-correlation`` on the ECO folder).
      - (same final DEF as ``eco-15``)
 
 ``eco-14`` went over the goal on cells added (1,401 against 530): 1,011
-of them were setup buffers on released paths. With every net estimated from
-the placement, the released layout read -192 ps at SS, so the first repair
-worked on paths that meet timing on their extracted wires. From ``eco-15``
-on, released nets keep their extracted parasitics and only the nets that
-the patch changed are estimated. The goal was not raised.
+of them were buffers of the first setup repair. With every net estimated
+from the placement (``estimate_parasitics -placement``), the layout with the
+patch read -192 ps at SS and 529 endpoints under the repair's aim, where the
+released layout reads +43.5 ps on its extracted wires. From ``eco-15`` on,
+released nets keep their extracted parasitics and only the nets that the
+patch changed are estimated; the repairs then added 12 buffers for slew and
+capacitance and 10 hold cells. The goal was not raised.
 
 The first report after placement in ``eco-16`` reads -764 ps at SS. The
 path is real on the unrouted patch: ``u_coord.commit_valid``'s output now
