@@ -128,7 +128,11 @@ proc patch_net {reference} {
 }
 
 # New registers become scan flops, as in the floorplan stage, and join a
-# chain once they are placed.
+# chain once they are placed. A new register takes its scan enable from the
+# buffered net of the register whose clock leaf it shares. On the scan_en
+# port's own net, in release 1.2's first sign-off run (signoff-8), the port
+# drew the new registers 60 to 130 um from their leaf buffers towards the
+# die's edge, and their clock pins' slew at TT reached 81 ps against 60.
 set added_logic {}
 set added_registers {}
 foreach entry $eco_cells {
@@ -145,7 +149,17 @@ foreach entry $eco_cells {
   lappend added_logic $inst
   if {$twin ne ""} {
     lappend added_registers $inst
-    [$inst findITerm SE] connect [[$block findBTerm scan_en] getNet]
+    set peer ""
+    foreach connection [lindex $entry 2] {
+      lassign $connection pin reference
+      if {$pin eq "CLK" && [lindex $reference 0] eq "clock"} {
+        set peer [find_instance [lindex $reference 1]]
+      }
+    }
+    if {$peer eq "" || $peer eq "NULL" || [$peer findITerm SE] eq "NULL" || [[$peer findITerm SE] getNet] eq "NULL"} {
+      error "patch: new register $name has no scan flop to share its clock leaf and scan enable with"
+    }
+    [$inst findITerm SE] connect [[$peer findITerm SE] getNet]
   }
 }
 # Outputs first, so that a reference to a new register's output finds the
