@@ -181,6 +181,32 @@ after the first route in every run, so no repair round ran. The worst
 setup paths of ``eco-15`` end at group 7's ``target[6]`` (+18.1 ps) and
 group 0's packer slot (+18.8 ps).
 
+The first clean-clone record run of the rectified ECO (``signoff-8``,
+``make signoff SIGNOFF_ARGS=--record`` on commit b349e08, 4,143 s) rebuilt
+``eco-18`` exactly and passed every own check, the RC correlation at 8.4%
+and 19.3%, but the sign-off command failed one check::
+
+   FAIL  clocks       14 of 16 items passed, 2383 s
+         fail slew/func/TT: 81.348 ps (at most 60), u_coord.ev_map_error[3]$_DFF_P_/CLK; 22 of 30224 pins over
+   SIGNOFF FAIL zephyr_sgm-eco (not signed off): 28 passed; failed: clocks
+
+The 22 pins are the sinks of the clock leaf ``clknet_leaf_91_clk``, which
+the new ``ev_map_error[2]`` and ``[3]`` share with ``ev_map_error[0]``. The
+stage had connected the new registers' scan enable to the ``scan_en`` port's
+own net, so the placement drew them towards the port: ``ev_map_error[3]``
+stood at (134.4, 38.3) um, 130 um (in x plus y) from its leaf buffer at
+(102.1, 136.1), ``ev_map_error[2]`` 96 um, and the four others 60 to 70 um
+from theirs. The stage now
+takes each new register's scan enable from the buffered net of the register
+whose clock leaf it shares (run ``eco-19``). Its other figures: setup at SS
++27.1 ps and hold at FF +3.3 ps in sign-off, cells added 286, removed 66,
+resized 91, moved 16, nets rerouted 1,085.
+
+``make equivalence-function-eco`` on the netlist of ``eco-18`` (the
+project's equivalence of the final netlist with the patched RTL, run
+``equivalence-eco-18``) passed in 199 s: the two are equivalent from reset
+with ``scan_en`` held at 0 (exit 0).
+
 How release 1.1's stage worked
 ------------------------------
 

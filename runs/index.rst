@@ -543,3 +543,93 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``eco-14`` (:doc:`function_eco`)
+     - d91abd2
+     - 6
+     - rectified functional ECO, every net estimated for the first repair: 1,401 cells added, over the goal of 530
+     - +27.5
+     - 0
+     - +1.6 (FF)
+     - -
+     - 0
+     - -
+   * - ``eco-15`` (:doc:`function_eco`)
+     - working copy of d91abd2
+     - 6
+     - rectified functional ECO, released nets on their extracted parasitics: 286 cells added, 836 nets rerouted, RC correlation 8.4% and 19.3%
+     - +18.1
+     - 0
+     - +3.3 (FF)
+     - -
+     - 0
+     - -
+   * - ``eco-16`` (:doc:`function_eco`)
+     - working copy of d91abd2
+     - 6
+     - as ``eco-15`` with the worst paths printed after placement: the same final DEF
+     - +18.1
+     - 0
+     - +3.3 (FF)
+     - -
+     - 0
+     - -
+   * - ``eco-17`` (:doc:`function_eco`)
+     - working copy of 4db4f50
+     - 6
+     - register outputs from the nearest copy of their buffer tree: no gain; not kept
+     - +17.4
+     - 0
+     - +3.5 (FF)
+     - -
+     - 0
+     - -
+   * - ``eco-18`` (:doc:`function_eco`)
+     - 5a9abe2
+     - 6
+     - stage as committed, proof over every changed point: the same final DEF as ``eco-15``
+     - +18.1
+     - 0
+     - +3.3 (FF)
+     - -
+     - 0
+     - -
+   * - ``function-eco-case`` (:doc:`function_eco`)
+     - 5a9abe2
+     - 6
+     - wrong rectification refused by the proof: 80 of 111 points differ
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``equivalence-eco-18`` (:doc:`function_eco`)
+     - 5a9abe2
+     - 6
+     - ``make equivalence-function-eco`` on ``eco-18``: EQUIVALENT (exit 0), 199 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-8`` (:doc:`function_eco`)
+     - b349e08
+     - 6
+     - ``make signoff`` with ``--record`` from a clean clone on the rectified ECO: every own check passes (RC correlation 8.4% and 19.3%), SIGNOFF FAIL on clock slew at TT (81.3 ps against 60) at the new registers
+     - +27.1
+     - 0
+     - +3.3 (FF)
+     - -
+     - 0 beyond stock
+     - 22,374
+   * - ``eco-19`` (:doc:`function_eco`)
+     - working copy of b349e08
+     - 6
+     - new registers take the scan enable of their clock leaf's register: 1 to 17 um from their leaf buffers; RC correlation 6.0% and 17.0%
+     - +17.6
+     - 0
+     - +1.7 (FF)
+     - -
+     - 0
+     - -
