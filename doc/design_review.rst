@@ -253,9 +253,12 @@ differences between the model and the RTL found by reading, and logic that
 no run drove. Three of them (R14, R16 and R18) fail on the released RTL.
 Their fix is the functional ECO in ``eco/``, a patch against the released
 RTL that also adds the ``recovery`` phases that fail without it, so the RTL
-and the bench here stay as released. The ECO layout passed the whole
-sign-off from a clean clone (``signoff-7``, ``runs/signoff_7.rst``), with the
-bench, coverage, mutants and gate simulation run on the patched sources.
+and the bench here stay as released. Release 1.2 takes the patch at the
+RTL change's own points (``runs/function_eco.rst``), and its ECO layout
+passed the whole sign-off from a clean clone with every own check
+(``signoff-9``, ``runs/signoff_9.rst``), with the bench, coverage, mutants
+and gate simulation run on the patched sources. Release 1.1's layout of the
+same patch (``signoff-7``) failed the RC correlation.
 
 .. list-table::
    :header-rows: 1

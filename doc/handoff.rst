@@ -61,13 +61,13 @@ earlier run::
 
     make views LAYOUT_DIR=/path/to/layout_run
 
-The views delivered with release 1.1 are written from the layout after the
+The views delivered with release 1.2 are written from the layout after the
 functional ECO (``LAYOUT_DIR=build/eco/layout``), as ``make signoff`` does.
-In its clean-clone run ``signoff-7`` (commit 4c94abb) the timing model
+In its clean-clone run ``signoff-9`` (commit 6c78d21) the timing model
 check passed at SS, TT and FF with 4,104 arcs each. The most pessimistic
-arc was ``axi_rst_n`` setup again: 12.53, 8.08 and 5.94 ps. The most
-optimistic arcs were 0.36, 0.19 and 0.18 ps, and the largest interpolation
-bounds 3.85, 3.07 and 2.21 ps. Those figures are within 0.02 ps of release
+arc was ``axi_rst_n`` setup again: 12.53, 8.07 and 5.94 ps. The most
+optimistic arcs were 0.35, 0.17 and 0.17 ps, and the largest interpolation
+bounds 3.87, 3.05 and 2.21 ps. Those figures are within 0.02 ps of release
 1.0's below. Where a figure in this note names ``flow-v9``, it is release
 1.0's.
 
@@ -681,11 +681,11 @@ is refused as unreadable.
 Open points
 -----------
 
-- The whole sign-off run ``signoff-7`` on the ECO layout passed every
-  design check. Setup at SS and hold at FF are within a few picoseconds of
-  zero (+0.3 ps and +2.2 ps in sign-off), so the top has no margin to take
-  from the block on those paths. On release 1.0 (``signoff-6``) hold at FF
-  was +1.6 ps.
+- The whole sign-off run ``signoff-9`` on release 1.2's ECO layout passed
+  every design check. Setup at SS is +25.3 ps and hold at FF +1.6 ps in
+  sign-off. The hold figure is release 1.0's (``signoff-6``), on a path
+  that the ECO did not touch, so the top has little hold margin to take
+  from the block at FF.
 - The models are written by the router, whose timing of gate inputs that
   switch together makes them up to 12.5 ps worse than sign-off's timing at a
   few AXI4-Lite inputs (Model check). The check accepts that, and a top

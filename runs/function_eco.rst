@@ -156,6 +156,13 @@ the 500 worst setup paths (``make rc-correlation`` on the ECO folder).
      - 286, 66, 91, 0
      - 836
      - (same final DEF as ``eco-15``)
+   * - ``eco-19``
+     - as ``eco-18``, new registers on the scan enable of their clock
+       leaf's register (after ``signoff-8``)
+     - +17.6 / +1.7
+     - 279, 66, 93, 0
+     - 826
+     - 6.0% / 17.0%
 
 ``eco-14`` went over the goal on cells added (1,401 against 530): 1,011
 of them were buffers of the first setup repair. With every net estimated
@@ -201,6 +208,14 @@ takes each new register's scan enable from the buffered net of the register
 whose clock leaf it shares (run ``eco-19``). Its other figures: setup at SS
 +27.1 ps and hold at FF +3.3 ps in sign-off, cells added 286, removed 66,
 resized 91, moved 16, nets rerouted 1,085.
+
+The second clean-clone record run (``signoff-9``, commit 6c78d21, 4,813 s)
+rebuilt ``eco-19`` exactly and gave ``SIGNOFF PASS`` with 29 checks, the
+clock slew at TT at 51.1 ps, and all seven own checks passing, the RC
+correlation at 6.0% and 17.0% (``runs/signoff_9.rst``). Sign-off's
+``equiv`` check passed on the ECO layout. Cells added 279 (goal 530),
+removed 66 (100), moved 16 (1,320), nets rerouted 1,136 (5,550); setup at
+SS +25.3 ps and hold at FF +1.6 ps.
 
 ``make equivalence-function-eco`` on the netlist of ``eco-18`` (the
 project's equivalence of the final netlist with the patched RTL, run

@@ -633,3 +633,15 @@ Figures with a dash were not measured in that run.
      - -
      - 0
      - -
+   * - ``signoff-9`` (:doc:`signoff_9`)
+     - 6c78d21
+     - 6
+     - ``make signoff`` with ``--record`` from a clean clone on the rectified
+       ECO: SIGNOFF PASS, 29 checks, all seven own checks pass (RC
+       correlation 6.0% and 17.0%)
+     - +25.3
+     - 0
+     - +1.6 (FF)
+     - -
+     - 0 beyond stock
+     - 22,373
