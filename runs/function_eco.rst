@@ -222,6 +222,19 @@ project's equivalence of the final netlist with the patched RTL, run
 ``equivalence-eco-18``) passed in 199 s: the two are equivalent from reset
 with ``scan_en`` held at 0 (exit 0).
 
+On the layout of ``signoff-9`` (``eco-19``) the same check gave no answer
+twice, in the clean clone's build: the first run, beside the sign-off
+command, ended with exit 2 after its search for a relation between the
+registers used up its share of the hour at 2,475 s, and a second, beside
+the release run, at 2,618 s (run ``equivalence-eco-19``). Exit 2 is not a
+pass. The netlist differs from ``eco-18``'s in the repair's buffers and
+sizes and in the new registers' scan enable, which now comes through the
+buffered ``scan_en`` tree. A third run of the same job with eight threads
+and two hours was started outside make and had not ended when release 1.2
+was marked. Sign-off's ``equiv`` check passed on this layout in
+``signoff-9`` and ``release-1.2``, and so did the rectification's SAT proof
+at its 119 points; the project's equivalence check stays open.
+
 How release 1.1's stage worked
 ------------------------------
 

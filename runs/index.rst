@@ -645,3 +645,34 @@ Figures with a dash were not measured in that run.
      - -
      - 0 beyond stock
      - 22,373
+   * - ``equivalence-eco-19`` (:doc:`function_eco`)
+     - 6c78d21
+     - 6
+     - ``make equivalence-function-eco`` on ``eco-19`` in the clean clone, twice: no answer within the hour (exit 2), not a pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``ci-d81196b`` (:doc:`release_1_2`)
+     - d81196b
+     - 6
+     - CI from a clean clone with an empty HOME: passed in 1,242 s beside the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``release-1.2`` (:doc:`release_1_2`)
+     - d81196b
+     - 6
+     - whole sign-off with ``--release`` on the rectified ECO layout: SIGNOFF
+       PASS, 30 checks, record 18 of 18
+     - +25.3
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 beyond stock
+     - -

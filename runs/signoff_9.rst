@@ -1,5 +1,5 @@
 Ninth whole sign-off run: make signoff on the rectified ECO from a clean checkout
-================================================================================
+=================================================================================
 
 ``signoff-9`` is one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
 of commit 6c78d21 with an empty build folder and an empty HOME, on eight
