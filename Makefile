@@ -105,12 +105,14 @@ views: $(VIEWS_DIR)/manifest.txt
 # functional ECO. Each step is a make call of its own, so the views start only
 # once the layout has reached GDS. The floorplan and scan check reads the
 # release's placement, and every other own check the layout after the ECO.
-# Every own check runs even when another one or the sign-off command fails,
-# and the target fails if any of them does. SIGNOFF_ARGS passes options such
-# as --record or --release to the command.
+# The own checks include the equivalence of the ECO layout's netlist with the
+# patched RTL. Every own check runs even when another one or the sign-off
+# command fails, and the target fails if any of them does. SIGNOFF_ARGS passes
+# options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_DIR := $(BUILD)/signoff/own
-SIGNOFF_OWN := layout-check scan-sim reset-sim clock-check stage-margins vt-share rc-correlation
+SIGNOFF_OWN := layout-check scan-sim reset-sim clock-check stage-margins vt-share rc-correlation \
+	equivalence-function-eco
 # The checks read the ECO's files by name. LAYOUT_DIR itself stays the
 # release's, because with it pointed at the ECO folder make took that folder
 # for a layout run and rebuilt the release's stages into it.
