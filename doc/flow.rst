@@ -343,7 +343,8 @@ A new block on this node follows the same steps:
 #. ``make views``: the hand-off views (Zephyr-SGM hand-off views).
 #. ``make signoff``: the whole chain, the own checks on the final layout
    (floorplan and scan, scan shift, reset, clock tree, stage margins, SLVT
-   share, RC correlation) and the sign-off run.
+   share, RC correlation, equivalence of the ECO layout with the patched
+   RTL) and the sign-off run.
 
 Each step is redone only when the content of its inputs changes. A change to
 ``scripts/margins.json`` or ``scripts/layer_rc.json`` rewrites the kit, and
@@ -401,7 +402,13 @@ cause are a patch in ``eco/``, which make applies to a copy of the sources.
 The equivalence of the ECO layout's netlist with the patched RTL (``make
 equivalence-function-eco`` and the sign-off's ``equiv`` check) is the proof
 of the whole change. The router may also move wires of nets that the stage
-did not touch.
+did not touch. The project's check runs in two steps through the patched
+copy's synthesis, whose register names the layout keeps: the patched RTL
+against that synthesis, then that synthesis against the layout's netlist.
+Each step claims that every run of its netlist from the reset acts as a run
+of its reference, so the two passes compose. Taken in one step, with the
+stages of both syntheses as guidance, the search gave no answer within its
+hour on release 1.2's layout (``runs/function_eco.rst``).
 
 Release 1.1 copied the patched synthesis's logic back from each changed
 register, which built 1,766 cells of new logic behind the change and took

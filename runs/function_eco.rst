@@ -217,23 +217,106 @@ correlation at 6.0% and 17.0% (``runs/signoff_9.rst``). Sign-off's
 removed 66 (100), moved 16 (1,320), nets rerouted 1,136 (5,550); setup at
 SS +25.3 ps and hold at FF +1.6 ps.
 
-``make equivalence-function-eco`` on the netlist of ``eco-18`` (the
-project's equivalence of the final netlist with the patched RTL, run
-``equivalence-eco-18``) passed in 199 s: the two are equivalent from reset
-with ``scan_en`` held at 0 (exit 0).
+The project's equivalence of the final netlist with the patched RTL was
+first one job (now ``make equivalence-function-eco-direct``): the patched
+RTL against the ECO layout's netlist, guided by the stages of both
+syntheses. On the netlist of ``eco-18`` it passed in 199 s (run
+``equivalence-eco-18``, exit 0).
 
-On the layout of ``signoff-9`` (``eco-19``) the same check gave no answer
+On the layout of ``signoff-9`` (``eco-19``) the same job gave no answer
 twice, in the clean clone's build: the first run, beside the sign-off
 command, ended with exit 2 after its search for a relation between the
 registers used up its share of the hour at 2,475 s, and a second, beside
 the release run, at 2,618 s (run ``equivalence-eco-19``). Exit 2 is not a
-pass. The netlist differs from ``eco-18``'s in the repair's buffers and
-sizes and in the new registers' scan enable, which now comes through the
-buffered ``scan_en`` tree. A third run of the same job with eight threads
-and two hours was started outside make and had not ended when release 1.2
-was marked. Sign-off's ``equiv`` check passed on this layout in
-``signoff-9`` and ``release-1.2``, and so did the rectification's SAT proof
-at its 119 points; the project's equivalence check stays open.
+pass, and release 1.2 was marked with this proof open. The netlist differs
+from ``eco-18``'s only in the repair's buffers and sizes (two packer
+registers resized among them) and in the new registers' scan enable, which
+comes through the buffered ``scan_en`` tree, with an even number of
+inverters, so the difference is not in the function.
+
+Runs of the one-step job outside make, on a quiet machine, each stopped by
+hand (run ``equivalence-probe``):
+
+- ``eco-19``'s netlist, 8 threads and a budget of 7,200 s: still searching
+  at 3,480 s.
+- ``eco-18``'s netlist, the one that had passed in 199 s, with 4 threads and
+  a budget of 7,200 s: still searching at 3,000 s. The search does not take
+  the same course on the same netlist with another budget, so its pass on
+  ``eco-18`` says nothing of its time on another layout.
+- The checker's setting that takes the registers over one to one like
+  gates gave no answer within two minutes, because the layout's client output
+  registers hold the complement of the RTL's.
+
+The one-step job guides the search with the stages of both syntheses, but
+both folders name the same intermediate netlists, so the checker uses
+neither, and it has to relate 30,481 register bits of the word-level RTL to
+30,413 registers of the layout unguided (``tools/README.rst``).
+
+Equivalence in two steps (release 1.2's layout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's registers keep the names that the patched copy's synthesis
+gives them: the 30,412 registers of ``build/eco/synth/zephyr_sgm.v`` are
+all in the ECO layout's netlist under the same names, and the layout's only
+other register is the scan lock-up latch ``scan_lockup_4``, which feeds
+only a scan input. ``make equivalence-function-eco`` (commit 6465bc2)
+therefore runs two steps, each a one-way check from the reset of both clock
+domains with ``scan_en`` held at 0, in which the checker relates the
+registers itself:
+
+- ``make equivalence-function-eco-synth``: the patched RTL against the
+  patched synthesis, guided by that synthesis's stages.
+- ``make equivalence-function-eco-layout``: the patched synthesis against
+  the ECO layout's netlist, with no guidance.
+
+Each step claims that every run of its netlist from the reset acts as a run
+of its reference, the reference's unreset registers starting as suits it.
+That claim composes: a run of the layout acts as a run of the synthesis,
+which acts as a run of the patched RTL. The two passes therefore prove the
+ECO layout against the patched RTL with the claim that the one-step job
+makes.
+
+Run ``equivalence-chain-1.2``: ``make equivalence-function-eco`` at commit
+b960dfa in the build of ``signoff-9``, whose ECO layout is release 1.2's
+(``8_function.v``, SHA-256 beginning 10f7077c; patched synthesis 643649f7),
+nothing rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register bits, reference and netlist
+     - Verdict
+     - Wall time
+   * - ``equivalence-function-eco-synth``
+     - 30,481 (word-level RTL), 30,412
+     - equivalent (exit 0)
+     - 24.9 s
+   * - ``equivalence-function-eco-layout``
+     - 30,412, 30,413
+     - equivalent (exit 0)
+     - 24.8 s
+
+``make`` took 53 s and exited 0. Each pass comes with a checked
+certificate and names its assumptions: ``scan_en`` at 0, ``rst_n`` and
+``axi_rst_n`` asserted together at the start, no check for glitches on
+clocks and resets (there are two clocks), tap, filler and decap cells left
+out, and the seven SRAM macros compared at their pins.
+
+Run ``equivalence-case-1``: ``make equivalence-function-eco-case`` in the
+same build. It swaps one cell of the new logic, ``eco_cell_16`` in the
+coordinator's started-group logic, from XNOR to XOR
+(``tests/cases/eco/equivalence_swap.txt``), and runs the layout step on
+that copy with the search cut to 60 s. The step did not pass (exit 2), and
+its diagnosis named the one point that differs, the data of
+``u_coord.group_started_in[0]``, so the case passed in 244 s. A first probe
+of the same swap with the search's full time ran 579 s to the same verdict
+and diagnosis. With release 1.0's layout netlist (no ECO) in place of the
+ECO layout's, the step refused too (exit 2 after 583 s), with ten points
+that differ and the six new registers without a partner.
+
+``make signoff`` runs ``make equivalence-function-eco`` as its eighth own
+check from commit b960dfa on.
 
 How release 1.1's stage worked
 ------------------------------

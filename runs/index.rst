@@ -676,3 +676,43 @@ Figures with a dash were not measured in that run.
      - 0
      - 0 beyond stock
      - -
+   * - ``ci-c63394f``
+     - c63394f
+     - 6
+     - CI on c63394f from a clean clone: failed after 197 s in the function checks, where the sign-off command's mutants check could not start one bench run (``Text file busy``: the command writes a run's script and starts it while its other threads start processes); the same commit had passed in 1,073 s in a clean clone before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``equivalence-probe`` (:doc:`function_eco`)
+     - c63394f
+     - 6
+     - the one-step equivalence job outside make: on ``eco-19`` still searching at 3,480 s, on ``eco-18`` still searching at 3,000 s; stopped by hand, not a pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``equivalence-chain-1.2`` (:doc:`function_eco`)
+     - b960dfa
+     - 6
+     - ``make equivalence-function-eco`` in two steps on release 1.2's layout (build of ``signoff-9``): patched RTL against patched synthesis equivalent in 24.9 s, patched synthesis against the ECO layout equivalent in 24.8 s (exit 0)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``equivalence-case-1`` (:doc:`function_eco`)
+     - b960dfa
+     - 6
+     - ``make equivalence-function-eco-case``: the layout netlist with one new cell swapped is refused (exit 2) with the changed point named; case passes in 244 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
