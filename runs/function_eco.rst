@@ -244,8 +244,8 @@ hand (run ``equivalence-probe``):
   the same course on the same netlist with another budget, so its pass on
   ``eco-18`` says nothing of its time on another layout.
 - The checker's setting that takes the registers over one to one like
-  gates gave no answer within two minutes, because the layout's client output
-  registers hold the complement of the RTL's.
+  gates gave no answer within two minutes; its diagnosis suspects that the
+  layout's client output registers hold the complement of the RTL's.
 
 The one-step job guides the search with the stages of both syntheses, but
 both folders name the same intermediate netlists, so the checker uses
