@@ -716,3 +716,15 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``signoff-10`` (:doc:`signoff_10`)
+     - b960dfa
+     - 6
+     - ``make signoff`` with ``--record`` from a clean clone, with the
+       equivalence as an own check: SIGNOFF PASS, 29 checks, all eight own
+       checks pass; release 1.2's layout rebuilt bit for bit, 4,360 s
+     - +25.3
+     - 0
+     - +1.6 (FF)
+     - -
+     - 0 beyond stock
+     - 22,373
