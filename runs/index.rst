@@ -728,3 +728,13 @@ Figures with a dash were not measured in that run.
      - -
      - 0 beyond stock
      - 22,373
+   * - ``ci-a29718c``
+     - a29718c
+     - 6
+     - CI from a clean clone with an empty HOME on an otherwise idle machine: passed in 805 s (mutants check 262 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
