@@ -498,9 +498,9 @@ asynchronous reset, so both clocks must run while a reset is low.
 The two resets are independent, and the specification sets no order
 between them. At power-up the top asserts both. A core reset alone leaves
 the AXI4-Lite port alive. READY is low from the second ``axi_clk`` edge
-after the first ``clk`` edge that samples ``rst_n`` low, until at most four
-``axi_clk`` edges after the first ``clk`` edge that samples it high, and
-requests caught by the reset are answered with SLVERR. An AXI reset alone drops the
+after the first ``clk`` edge that samples ``rst_n`` low, until the time
+that the interface note gives under Core reset, and requests caught by the
+reset are answered with SLVERR. An AXI reset alone drops the
 responses of requests that the core had already taken.
 
 Scan
