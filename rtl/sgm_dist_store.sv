@@ -22,6 +22,12 @@ module sgm_dist_store (
   logic [7:0][4:0] stored_count;     // rows in a bank or an intake slot, not yet picked
   logic [7:0]      client_full;
   logic [7:0]      stored_any;
+  logic [7:0][15:0]     row_bank;          // bank of each row slot
+  logic [7:0]           next_bank;         // bank of the next row to send
+  logic [7:0][1:0][2:0] bank_write_slot;   // next address in each bank
+  logic [7:0][1:0][2:0] bank_read_slot;
+  logic [7:0][1:0][3:0] bank_rows;         // rows in each bank, not yet picked
+  logic [7:0][1:0]      bank_client_full;
 
   // INTAKE SLOTS
   // Each bank takes rows into two slots. The older row, the head, is
@@ -69,6 +75,9 @@ module sgm_dist_store (
     for (int c = 0; c < 8; c++) begin
       client_full[c] = held_count[c][4];
       stored_any[c] = |stored_count[c];
+      for (int b = 0; b < 2; b++) begin
+        bank_client_full[c][b] = bank_rows[c][b][3];
+      end
     end
   end
 
@@ -96,11 +105,18 @@ module sgm_dist_store (
     end
   end
 
-  // WRITE ARBITRATION PER BANK
+  // WRITE ARBITRATION
+  // A row may go to either bank, so rows of clients that run in step spread
+  // over both. One pointer serves both banks: the preferred bank takes the
+  // first request after the pointer and the other bank the last one, which
+  // keeps the two picks apart without a second arbiter in series.
   logic [1:0][7:0] bank_request;
+  logic [1:0][7:0] first_pick;
+  logic [1:0][7:0] last_pick;
   logic [1:0][7:0] bank_grant;
-  logic [1:0][7:1] bank_mask;        // clients after the last one granted
+  logic [7:1]      grant_mask;       // clients after the last first pick
   logic [1:0]      bank_take;
+  logic            prefer_bank;      // bank with fewer rows held
 
   function automatic logic [7:0] lowest_one(input logic [7:0] vector);
     logic [7:0] result;
@@ -108,6 +124,18 @@ module sgm_dist_store (
     result = '0;
     seen = 1'b0;
     for (int i = 0; i < 8; i++) begin
+      result[i] = vector[i] & ~seen;
+      seen = seen | vector[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] highest_one(input logic [7:0] vector);
+    logic [7:0] result;
+    logic       seen;
+    result = '0;
+    seen = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
       result[i] = vector[i] & ~seen;
       seen = seen | vector[i];
     end
@@ -140,15 +168,26 @@ module sgm_dist_store (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int g = 0; g < 8; g++) begin
-        bank_request[b][g] = row_valid[g] & (write_index[g][0] == b[0]) & ~client_full[g]
-                           & ~intake_full[b];
+        bank_request[b][g] = row_valid[g] & ~client_full[g] & ~bank_client_full[g][b] & ~intake_full[b];
       end
-      if (|(bank_request[b] & {bank_mask[b], 1'b0})) begin
-        bank_grant[b] = lowest_one(bank_request[b] & {bank_mask[b], 1'b0});
+      if (|(bank_request[b] & {grant_mask, 1'b0})) begin
+        first_pick[b] = lowest_one(bank_request[b] & {grant_mask, 1'b0});
       end else begin
-        bank_grant[b] = lowest_one(bank_request[b]);
+        first_pick[b] = lowest_one(bank_request[b]);
       end
-      bank_take[b] = |bank_request[b];
+      if (|(bank_request[b] & ~{grant_mask, 1'b0})) begin
+        last_pick[b] = highest_one(bank_request[b] & ~{grant_mask, 1'b0});
+      end else begin
+        last_pick[b] = highest_one(bank_request[b]);
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (prefer_bank == b[0] || ~|first_pick[~b[0]]) begin
+        bank_grant[b] = first_pick[b];
+      end else begin
+        bank_grant[b] = last_pick[b] & ~first_pick[~b[0]];
+      end
+      bank_take[b] = |bank_grant[b];
     end
   end
 
@@ -156,27 +195,23 @@ module sgm_dist_store (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_mask <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (bank_take[b]) begin
-          bank_mask[b] <= above_mask(bank_grant[b]);
-        end
-      end
+      grant_mask <= '0;
+    end else if (|row_ready) begin
+      grant_mask <= above_mask(bank_take[prefer_bank] ? bank_grant[prefer_bank] : bank_grant[~prefer_bank]);
     end
   end
 
   // INTAKE SELECT
   logic [1:0][511:0] select_data;
-  logic [1:0][3:0]   select_index;
+  logic [1:0][2:0]   select_slot;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       select_data[b] = '0;
-      select_index[b] = '0;
+      select_slot[b] = '0;
       for (int g = 0; g < 8; g++) begin
         select_data[b] = select_data[b] | ({512{bank_grant[b][g]}} & row_data[512*g +: 512]);
-        select_index[b] = select_index[b] | ({4{bank_grant[b][g]}} & write_index[g]);
+        select_slot[b] = select_slot[b] | ({3{bank_grant[b][g]}} & bank_write_slot[g][b]);
       end
     end
   end
@@ -212,7 +247,7 @@ module sgm_dist_store (
       for (int n = 0; n < 2; n++) begin
         if (bank_take[b] && load_slot[b] == n[0]) begin
           slot_client[b][n] <= encode(bank_grant[b]);
-          slot_address[b][n] <= {encode(bank_grant[b]), select_index[b][3:1]};
+          slot_address[b][n] <= {encode(bank_grant[b]), select_slot[b]};
         end
       end
     end
@@ -268,9 +303,9 @@ module sgm_dist_store (
     for (int c = 0; c < 8; c++) begin
       head_waits[c] = 1'b0;
       for (int n = 0; n < 2; n++) begin
-        if (slot_owner[read_index[c][0]][n][c]
-            && slot_address[read_index[c][0]][n][2:0] == read_index[c][3:1]
-            && (intake_head[read_index[c][0]] != n[0] || bank_read[read_index[c][0]])) begin
+        if (slot_owner[next_bank[c]][n][c]
+            && slot_address[next_bank[c]][n][2:0] == bank_read_slot[c][next_bank[c]]
+            && (intake_head[next_bank[c]] != n[0] || bank_read[next_bank[c]])) begin
           head_waits[c] = 1'b1;
         end
       end
@@ -287,7 +322,7 @@ module sgm_dist_store (
   logic [7:0] write_owner;
   logic       read_bank;
   logic [2:0] read_client;
-  logic [3:0] read_slot;
+  logic [2:0] read_slot;
   logic [1:0] bank_bypass;
 
   assign read_pick = serve_grant & stored_any;
@@ -297,10 +332,11 @@ module sgm_dist_store (
 
   always_comb begin
     read_slot = '0;
+    read_bank = 1'b0;
     for (int c = 0; c < 8; c++) begin
-      read_slot = read_slot | ({4{read_pick[c]}} & read_index[c]);
+      read_slot = read_slot | ({3{read_pick[c]}} & bank_read_slot[c][next_bank[c]]);
+      read_bank = read_bank | (read_pick[c] & next_bank[c]);
     end
-    read_bank = read_slot[0];
     for (int b = 0; b < 2; b++) begin
       bank_bypass[b] = |(intake_owner[b] & bypass_pick);
       intake_leave[b] = intake_valid[b] & (~bank_read[b] | bank_bypass[b]);
@@ -308,19 +344,49 @@ module sgm_dist_store (
   end
 
   // CLIENT COUNTERS
+  logic [7:0][3:0] read_index_next;
+  logic [7:0]      next_bank_next;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      read_index_next[c] = read_index[c] + 4'(serve_grant[c]);
+      if (row_ready[c] && write_index[c] == read_index_next[c]) begin
+        next_bank_next[c] = bank_grant[1][c];
+      end else begin
+        next_bank_next[c] = row_bank[c][read_index_next[c]];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
       read_index <= '0;
       held_count <= '0;
       stored_count <= '0;
+      next_bank <= '0;
+      bank_write_slot <= '0;
+      bank_read_slot <= '0;
+      bank_rows <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
+        read_index[c] <= read_index_next[c];
+        next_bank[c] <= next_bank_next[c];
         if (row_ready[c]) begin
           write_index[c] <= write_index[c] + 4'd1;
         end
-        if (serve_grant[c]) begin
-          read_index[c] <= read_index[c] + 4'd1;
+        for (int b = 0; b < 2; b++) begin
+          if (bank_grant[b][c]) begin
+            bank_write_slot[c][b] <= bank_write_slot[c][b] + 3'd1;
+          end
+          if (serve_grant[c] && next_bank[c] == b[0]) begin
+            bank_read_slot[c][b] <= bank_read_slot[c][b] + 3'd1;
+          end
+          if (bank_grant[b][c] && !(serve_grant[c] && next_bank[c] == b[0])) begin
+            bank_rows[c][b] <= bank_rows[c][b] + 4'd1;
+          end else if (!bank_grant[b][c] && serve_grant[c] && next_bank[c] == b[0]) begin
+            bank_rows[c][b] <= bank_rows[c][b] - 4'd1;
+          end
         end
         if (row_ready[c] && !serve_grant[c]) begin
           held_count[c] <= held_count[c] + 5'd1;
@@ -332,6 +398,46 @@ module sgm_dist_store (
         end else if (!write_owner[c] && read_pick[c]) begin
           stored_count[c] <= stored_count[c] - 5'd1;
         end
+      end
+    end
+  end
+
+  // ROW BANKS
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (row_ready[c]) begin
+        row_bank[c][write_index[c]] <= bank_grant[1][c];
+      end
+    end
+  end
+
+  // BANK PREFERENCE
+  // The next lone row goes to the bank that holds fewer rows, and on a tie
+  // to the bank that did not take the last one.
+  logic [1:0][6:0] bank_load;
+  logic [1:0][6:0] bank_load_next;
+  logic [1:0]      bank_leave;
+
+  always_comb begin
+    bank_leave[0] = |(serve_grant & ~next_bank);
+    bank_leave[1] = |(serve_grant & next_bank);
+    for (int b = 0; b < 2; b++) begin
+      bank_load_next[b] = bank_load[b] + 7'(bank_take[b]) - 7'(bank_leave[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_load <= '0;
+      prefer_bank <= 1'b0;
+    end else begin
+      bank_load <= bank_load_next;
+      if (bank_load_next[0] < bank_load_next[1]) begin
+        prefer_bank <= 1'b0;
+      end else if (bank_load_next[1] < bank_load_next[0]) begin
+        prefer_bank <= 1'b1;
+      end else if (bank_take != 2'b00) begin
+        prefer_bank <= ~prefer_bank;
       end
     end
   end
@@ -381,7 +487,7 @@ module sgm_dist_store (
 
   always_ff @(posedge clk) begin
     request_bank <= read_bank;
-    request_address <= {read_client, read_slot[3:1]};
+    request_address <= {read_client, read_slot};
     issue_bank <= request_bank;
     access_bank <= issue_bank;
     return_client <= encode(access_owner);
