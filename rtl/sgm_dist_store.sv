@@ -22,12 +22,9 @@ module sgm_dist_store (
   logic [7:0][4:0] stored_count;     // rows in a bank or an intake slot, not yet picked
   logic [7:0]      client_full;
   logic [7:0]      stored_any;
-  logic [7:0][15:0]     row_bank;          // bank of each row slot
-  logic [7:0]           next_bank;         // bank of the next row to send
-  logic [7:0][1:0][2:0] bank_write_slot;   // next address in each bank
-  logic [7:0][1:0][2:0] bank_read_slot;
-  logic [7:0][1:0][3:0] bank_rows;         // rows in each bank, not yet picked
-  logic [7:0][1:0]      bank_client_full;
+  logic [7:0][7:0] pair_bank;        // bank of the even row of each pair
+  logic [7:0]      odd_bank;         // bank of the next odd row to fill
+  logic [7:0]      next_bank;        // bank of the next row to send
 
   // INTAKE SLOTS
   // Each bank takes rows into two slots. The older row, the head, is
@@ -75,9 +72,6 @@ module sgm_dist_store (
     for (int c = 0; c < 8; c++) begin
       client_full[c] = held_count[c][4];
       stored_any[c] = |stored_count[c];
-      for (int b = 0; b < 2; b++) begin
-        bank_client_full[c][b] = bank_rows[c][b][3];
-      end
     end
   end
 
@@ -106,10 +100,11 @@ module sgm_dist_store (
   end
 
   // WRITE ARBITRATION
-  // A row may go to either bank, so rows of clients that run in step spread
-  // over both. One pointer serves both banks: the preferred bank takes the
-  // first request after the pointer and the other bank the last one, which
-  // keeps the two picks apart without a second arbiter in series.
+  // The rows of a client go in pairs to both banks at one address, and the
+  // even row of a pair may take either bank, so rows of clients that run in
+  // step spread over both. One pointer serves both banks: the preferred bank
+  // takes the first request after the pointer and the other bank the last
+  // one, which keeps the two picks apart without a second arbiter in series.
   logic [1:0][7:0] bank_request;
   logic [1:0][7:0] first_pick;
   logic [1:0][7:0] last_pick;
@@ -168,7 +163,8 @@ module sgm_dist_store (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int g = 0; g < 8; g++) begin
-        bank_request[b][g] = row_valid[g] & ~client_full[g] & ~bank_client_full[g][b] & ~intake_full[b];
+        bank_request[b][g] = row_valid[g] & ~client_full[g] & ~intake_full[b]
+                           & (~write_index[g][0] | (odd_bank[g] == b[0]));
       end
       if (|(bank_request[b] & {grant_mask, 1'b0})) begin
         first_pick[b] = lowest_one(bank_request[b] & {grant_mask, 1'b0});
@@ -211,7 +207,7 @@ module sgm_dist_store (
       select_slot[b] = '0;
       for (int g = 0; g < 8; g++) begin
         select_data[b] = select_data[b] | ({512{bank_grant[b][g]}} & row_data[512*g +: 512]);
-        select_slot[b] = select_slot[b] | ({3{bank_grant[b][g]}} & bank_write_slot[g][b]);
+        select_slot[b] = select_slot[b] | ({3{bank_grant[b][g]}} & write_index[g][3:1]);
       end
     end
   end
@@ -304,7 +300,7 @@ module sgm_dist_store (
       head_waits[c] = 1'b0;
       for (int n = 0; n < 2; n++) begin
         if (slot_owner[next_bank[c]][n][c]
-            && slot_address[next_bank[c]][n][2:0] == bank_read_slot[c][next_bank[c]]
+            && slot_address[next_bank[c]][n][2:0] == read_index[c][3:1]
             && (intake_head[next_bank[c]] != n[0] || bank_read[next_bank[c]])) begin
           head_waits[c] = 1'b1;
         end
@@ -334,7 +330,7 @@ module sgm_dist_store (
     read_slot = '0;
     read_bank = 1'b0;
     for (int c = 0; c < 8; c++) begin
-      read_slot = read_slot | ({3{read_pick[c]}} & bank_read_slot[c][next_bank[c]]);
+      read_slot = read_slot | ({3{read_pick[c]}} & read_index[c][3:1]);
       read_bank = read_bank | (read_pick[c] & next_bank[c]);
     end
     for (int b = 0; b < 2; b++) begin
@@ -353,7 +349,7 @@ module sgm_dist_store (
       if (row_ready[c] && write_index[c] == read_index_next[c]) begin
         next_bank_next[c] = bank_grant[1][c];
       end else begin
-        next_bank_next[c] = row_bank[c][read_index_next[c]];
+        next_bank_next[c] = pair_bank[c][read_index_next[c][3:1]] ^ read_index_next[c][0];
       end
     end
   end
@@ -365,28 +361,12 @@ module sgm_dist_store (
       held_count <= '0;
       stored_count <= '0;
       next_bank <= '0;
-      bank_write_slot <= '0;
-      bank_read_slot <= '0;
-      bank_rows <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         read_index[c] <= read_index_next[c];
         next_bank[c] <= next_bank_next[c];
         if (row_ready[c]) begin
           write_index[c] <= write_index[c] + 4'd1;
-        end
-        for (int b = 0; b < 2; b++) begin
-          if (bank_grant[b][c]) begin
-            bank_write_slot[c][b] <= bank_write_slot[c][b] + 3'd1;
-          end
-          if (serve_grant[c] && next_bank[c] == b[0]) begin
-            bank_read_slot[c][b] <= bank_read_slot[c][b] + 3'd1;
-          end
-          if (bank_grant[b][c] && !(serve_grant[c] && next_bank[c] == b[0])) begin
-            bank_rows[c][b] <= bank_rows[c][b] + 4'd1;
-          end else if (!bank_grant[b][c] && serve_grant[c] && next_bank[c] == b[0]) begin
-            bank_rows[c][b] <= bank_rows[c][b] - 4'd1;
-          end
         end
         if (row_ready[c] && !serve_grant[c]) begin
           held_count[c] <= held_count[c] + 5'd1;
@@ -402,11 +382,12 @@ module sgm_dist_store (
     end
   end
 
-  // ROW BANKS
+  // PAIR BANKS
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (row_ready[c]) begin
-        row_bank[c][write_index[c]] <= bank_grant[1][c];
+      if (row_ready[c] && !write_index[c][0]) begin
+        pair_bank[c][write_index[c][3:1]] <= bank_grant[1][c];
+        odd_bank[c] <= bank_grant[0][c];
       end
     end
   end
