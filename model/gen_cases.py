@@ -100,18 +100,15 @@ RESET_GAP = 48
 
 IRQ_AGREEMENT_LENGTH = 2600            # 32 reads with a clear and a settling gap each
 
-STREAM_BASE = 0x1000
+STREAM_BASE = 0x8000
 CHECKPOINT = 2048
 
-# Client mixes in the order run, as group sizes on consecutive lanes from lane 0
-MIXES = {
-    8: ((8,), (2, 2, 2, 2), (1,) * 8, (7, 1), (3, 2, 2, 1), (5, 1, 2), (1, 2, 3, 2), (3, 2, 1, 2),
-        (6, 1, 1), (4, 2, 2)),
-    7: ((7,), (2, 2, 2, 1), (1,) * 7, (6, 1), (3, 2, 1, 1), (5, 1, 1), (1, 2, 3, 1), (3, 1, 2, 1),
-        (4, 2, 1)),
-    6: ((6,), (2, 2, 2), (1,) * 6, (5, 1), (3, 2, 1), (4, 1, 1), (1, 2, 3), (3, 1, 2), (4, 2)),
-}
-MIX_GROUPS = (3, 0, 4, 7, 1, 5, 2, 6)  # group IDs from the largest client down
+# Client mixes: every partition of the lanes into clients, each under four
+# lane timings and two assignments of lanes and group IDs
+MIX_SKEW = (37, 13, 42, 22, 1, 2, 0, 4)            # start delays in cycles, about 32 words apart
+MIX_WIDE_SKEW = (0, 140, 70, 35, 105, 17, 123, 52)  # up to 105 words apart at three in four
+MIX_TIMINGS = ("aligned", "phases", "skew", "wide")
+MIX_LONE_IDS = (6, 4, 2, 0, 7, 5, 3, 1)  # one-lane clients take one parity first
 MIX_DRAIN = 200                        # stopped lanes to the core reset
 MIX_RESET = 8
 MIX_SETTLE = 2 * 342
@@ -1009,51 +1006,97 @@ def run_workload(lanes):
     return scenario
 
 
-def mix_layout(sizes):
-    """Consecutive lanes for each client, with the larger clients on the earlier IDs of MIX_GROUPS."""
-    ranked = sorted(range(len(sizes)), key=lambda client: -sizes[client])
+def partitions(total, largest=None):
+    largest = total if largest is None else largest
+    if total == 0:
+        return [()]
+    result = []
+    for size in range(min(total, largest), 0, -1):
+        result += [(size,) + rest for rest in partitions(total - size, size)]
+    return result
+
+
+def mix_layout(sizes, assignment, rng):
+    """Group IDs to lanes for one mix.
+
+    Assignment 0 puts the clients on consecutive lanes from lane 0 with IDs
+    0, 1, 2 and so on. Assignment 1 shuffles the lanes, gives the one-lane
+    clients IDs of one parity first and the larger clients IDs at random.
+    """
+    lanes = sum(sizes)
+    if assignment == 0:
+        order = list(range(lanes))
+        ids = list(range(len(sizes)))
+    else:
+        order = rng.sample(range(lanes), lanes)
+        lone = [client for client, size in enumerate(sizes) if size == 1]
+        ids = [None] * len(sizes)
+        for client, group in zip(lone, MIX_LONE_IDS):
+            ids[client] = group
+        free = [group for group in range(model.GROUPS) if group not in ids]
+        rng.shuffle(free)
+        for client in range(len(sizes)):
+            if ids[client] is None:
+                ids[client] = free.pop()
     groups = {}
-    lane = 0
     for client, size in enumerate(sizes):
-        groups[MIX_GROUPS[ranked.index(client)]] = list(range(lane, lane + size))
-        lane += size
+        groups[ids[client]] = order[:size]
+        order = order[size:]
     return groups
 
 
+def mix_timing(timing, lanes):
+    """Gap pattern and start delay of each lane."""
+    if timing == "aligned":
+        return [THREE_IN_FOUR[0]] * lanes, [0] * lanes
+    if timing == "phases":
+        return [THREE_IN_FOUR[lane % 4] for lane in range(lanes)], [0] * lanes
+    if timing == "skew":
+        return [THREE_IN_FOUR[0]] * lanes, list(MIX_SKEW[:lanes])
+    return [THREE_IN_FOUR[lane % 4] for lane in range(lanes)], list(MIX_WIDE_SKEW[:lanes])
+
+
 def run_mixes(lanes):
-    """Each client mix from a core reset, at full rate, with every lane in the same gap phase and frame.
+    """Each client mix from a core reset, at full rate.
 
     The lanes lock on their first overhead and are then mapped by APPLY, so
     every mix starts from the same state whatever ran before it. A mix is
     measured on its own window once the APPLY has settled, and every lane's
-    OVERFLOWS is read at the end of the window.
+    OVERFLOWS is read at the end of the window. The op argument carries the
+    group sizes in bits 31:0, the minimum rate in hundredths in bits 51:32,
+    the timing in bits 55:52 and the assignment in bits 59:56.
     """
     scenario = Scenario("mixes", lanes)
+    rng = random.Random(300 + lanes)
     minimum = MIX_GOAL * lanes * 100 // 8
     cycle = 0
-    for sizes in MIXES[lanes]:
-        if cycle:
-            for lane in range(lanes):
-                scenario.lane(cycle, model.OP_STOP, lane)
-            reset = cycle + MIX_DRAIN + (-cycle) % 4
-            scenario.ops.append(Op(reset, model.OP_CORE_RESET, arg=MIX_RESET))
-            cycle = reset + MIX_RESET
-            scenario.axi_free = cycle + AXI_SPACING
+    for sizes in partitions(lanes):
+        for timing_index, timing in enumerate(MIX_TIMINGS):
+            for assignment in (0, 1):
+                if cycle:
+                    for lane in range(lanes):
+                        scenario.lane(cycle, model.OP_STOP, lane)
+                    reset = cycle + MIX_DRAIN + (-cycle) % 4
+                    scenario.ops.append(Op(reset, model.OP_CORE_RESET, arg=MIX_RESET))
+                    cycle = reset + MIX_RESET
+                    scenario.axi_free = cycle + AXI_SPACING
 
-        # Every lane starts in the same cycle
-        cycle += 20
-        for lane in range(lanes):
-            scenario.pattern(cycle, lane, THREE_IN_FOUR[0])
-            scenario.start(cycle, lane, 0x00)
+                cycle += 20
+                patterns, delays = mix_timing(timing, lanes)
+                for lane in range(lanes):
+                    scenario.pattern(cycle, lane, patterns[lane])
+                    scenario.start(cycle + delays[lane], lane, 0x00)
 
-        begin = scenario.reconfigure(cycle, mix_layout(sizes)) + MIX_SETTLE
-        label = sum(size << (4 * client) for client, size in enumerate(sizes))
-        scenario.ops.append(Op(begin, OP_MIX_START, arg=label | (minimum << 32)))
-        cycle = begin + MIX_WINDOW
-        scenario.ops.append(Op(cycle, OP_MIX_END))
-        for lane in range(lanes):
-            scenario.read(cycle, lane_counter(lane, "overflow"))
-        cycle = scenario.axi_free
+                groups = mix_layout(sizes, assignment, rng)
+                begin = scenario.reconfigure(cycle, groups) + MIX_SETTLE + max(delays)
+                label = sum(size << (4 * client) for client, size in enumerate(sizes))
+                label |= (minimum << 32) | (timing_index << 52) | (assignment << 56)
+                scenario.ops.append(Op(begin, OP_MIX_START, arg=label))
+                cycle = begin + MIX_WINDOW
+                scenario.ops.append(Op(cycle, OP_MIX_END))
+                for lane in range(lanes):
+                    scenario.read(cycle, lane_counter(lane, "overflow"))
+                cycle = scenario.axi_free
     scenario.stop_and_finish(cycle)
     return scenario
 

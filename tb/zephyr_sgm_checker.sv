@@ -37,8 +37,8 @@ module zephyr_sgm_checker #(
 );
 
   localparam int GROUPS = 8;
-  localparam int CASE_DEPTH = 16384;
-  localparam int STREAM_BASE = 'h1000;
+  localparam int CASE_DEPTH = 65536;
+  localparam int STREAM_BASE = 'h8000;
   localparam int MAX_ERRORS = 20;
   localparam int AXI_TIMEOUT = 200;
   localparam int PROGRAM_SLACK = 12;
@@ -346,6 +346,8 @@ module zephyr_sgm_checker #(
   int mix_rows = 0;
   logic [31:0] mix_sizes = '0;           // group sizes of the mix, four bits each, first client lowest
   int mix_minimum = 0;                   // rows per 1000 cycles, in hundredths
+  int mix_timing = 0;                    // aligned, phases, skew, wide
+  int mix_assignment = 0;
   bit latency_enabled = 1'b0;
   logic [GROUPS-1:0] latency_clients = '0;   // clients measured, every client when zero
   int latency_from = 0;
@@ -562,7 +564,9 @@ module zephyr_sgm_checker #(
           mix_begin = cycle;
           mix_rows = 0;
           mix_sizes = op[31:0];
-          mix_minimum = int'(op[63:32]);
+          mix_minimum = int'(op[51:32]);
+          mix_timing = int'(op[55:52]);
+          mix_assignment = int'(op[59:56]);
         end
         OP_MIX_END: judge_mix(cycle);
         OP_LATENCY: begin
@@ -585,11 +589,13 @@ module zephyr_sgm_checker #(
   // Rate of the clients of one mix together, against its minimum
   task automatic judge_mix(input int cycle);
     string label;
+    string timings [4] = '{"aligned", "phases", "skew", "wide"};
     real rate;
     label = "";
     for (int client = 0; client < GROUPS && mix_sizes[4*client +: 4] != 0; client++) begin
       label = client == 0 ? $sformatf("%0d", mix_sizes[3:0]) : $sformatf("%s+%0d", label, mix_sizes[4*client +: 4]);
     end
+    label = $sformatf("%s %s %0d", label, timings[mix_timing % 4], mix_assignment);
     rate = real'(mix_rows) * 1000.0 / real'(cycle - mix_begin);
     $display("MIX %s rows_per_kcycle %0.2f over %0d cycles", label, rate, cycle - mix_begin);
     if (rate * 100.0 < real'(mix_minimum)) begin
@@ -679,7 +685,7 @@ module zephyr_sgm_checker #(
       if (finish_cycle >= 0 && program_cycle_seen() >= finish_cycle) begin
         finish_run();
       end
-      if (program_cycle_seen() > 200000) begin
+      if (program_cycle_seen() > 4000000) begin
         fail("program has no end");
         finish_run();
       end
@@ -1672,7 +1678,7 @@ module zephyr_sgm_checker #(
     wait (program_running);
     forever begin
       @(negedge clk);
-      if (finish_cycle < 0 && program_cycle_seen() > 400000) begin
+      if (finish_cycle < 0 && program_cycle_seen() > 4000000) begin
         $display("FAIL %s: watchdog, no end of program", test_name);
         $display("BENCH FAIL (watchdog)");
         $finish;
