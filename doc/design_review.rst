@@ -250,8 +250,8 @@ other three are settled by the interface note as it stood, and the bench run
 ``recovery`` shows each of them on the design. Rows R7 to R13 came later, as
 directed tests of the resynchronization and resize rules and of a surviving
 mutant. Rows R14 to R21 answer open items found by reading the model against
-the RTL, by logic that no run drove and by surviving mutants. Row R22 is a
-throughput fault at eight lanes. Rows R14, R16, R18 and R22 failed on the
+the RTL, by logic that no run drove and by surviving mutants. Rows R22 and R23
+are throughput faults at eight lanes. Rows R14, R16, R18, R22 and R23 failed on the
 RTL of their time and are fixed in the design, and the bench runs named
 against them fail without the fix.
 
@@ -561,17 +561,16 @@ against them fail without the fix.
        returning 0 while ``irq`` is high.
    * - R21
      - Surviving mutant ``bank_take[0]`` stuck at 1 at the load of bank 0's
-       write pointer in the distribution store. After an idle cycle on that
+       write pointer in release 1.3's distribution store. After an idle cycle on that
        bank the pointer falls back to client 0, which changes only the
        order in which rows of different clients that reach the bank in one
        cycle are written, and so the order of those clients on the bus.
      - low
      - None. The interface note leaves the order between clients free, and
-       no port rule that a user would expect separates the two. The
-       released design does not follow round-robin after the last client
-       served for rows whose latest words arrive together, because the tie
-       is settled by the pointer of the row's bank. Stating that would
-       expose the two banks and each client's row parity.
+       no port rule that a user would expect separates the two. Rows whose
+       latest words arrive together are taken in round-robin order from one
+       pointer for both banks since the change of R23, and the bus order
+       still depends on the banks' reads, which the note does not expose.
      - Argued in the mutation record. Per-client order, row content and
        the latency limit are checked in every run, and all of them pass on
        a copy with the mutant.
@@ -591,6 +590,24 @@ against them fail without the fix.
      - Run ``mixes`` at 6, 7 and 8 lanes (``make bench-lanes``): each mix
        for 30 frames, every row checked, no overflow, and at least 746 x
        LANES / 8 rows per 1000 cycles.
+   * - R23
+     - Eight lanes at full rate: one client of two to five lanes beside
+       three or more one-lane clients at zero skew, or a seven-lane client
+       beside a one-lane client with about 32 words of skew. A row's bank
+       was its row parity, so one-lane clients in step sent every row of a
+       round to one bank while the other waited, and the larger client
+       waited behind them in every round. Its lanes overflowed, and the bus
+       carried 600 to 745 rows per 1000 cycles.
+     - high
+     - The even row of each client's pair of rows takes either bank, the
+       odd row the other, and the intake takes a row for each bank in a
+       cycle from one round-robin pointer, with the bank that holds fewer
+       rows preferred (plan, Distribution queues).
+     - Run ``mixes`` at 6, 7 and 8 lanes, now every partition of the lanes
+       into clients under four lane timings (zero skew, gap phases shifted
+       lane by lane, and skews of up to 32 and 105 words) and two
+       assignments of lanes and group IDs. It fails at 8 lanes on the
+       store of release 1.3 (``runs/distribution_store_2.rst``).
 
 The three cases that did not hold:
 

@@ -612,6 +612,10 @@ Contention
    * - A write and a read on one distribution bank
      - The read goes first and the write waits. Both complete, and each
        client's rows keep their order.
+   * - Complete rows of several clients in one cycle
+     - Up to two are taken into the distribution store, in round-robin
+       order by client ID, and the others wait in their packers. Every
+       client's rows keep their order.
    * - Two clients ready in one cycle
      - Round-robin by client ID, as above.
    * - AXI write and read presented together

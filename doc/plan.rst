@@ -335,12 +335,24 @@ Distribution queues
 ^^^^^^^^^^^^^^^^^^^
 
 The four macros form two banks, each two macros side by side for the low and
-high 256 bits of a row. A client owns 16 rows, alternating between the banks
-by row parity, so eight rows of each macro's 64 belong to each of the eight
-clients (address = client x 8 + row / 2). Rows arrive at up to 0.75 a cycle
-for all clients together and leave at up to one a cycle. At full rate nearly
-every row goes through a bank, one write and one read, so a bank is about
-75% busy.
+high 256 bits of a row. A client owns 16 rows in eight pairs, and the two
+rows of a pair stand at one address in different banks, so eight rows of
+each macro's 64 belong to each of the eight clients (address = client x 8 +
+row / 2). Rows arrive at up to 0.75 a cycle for all clients together and
+leave at up to one a cycle. At full rate nearly every row goes through a
+bank, one write and one read, so each bank is about 75% busy when the rows
+are spread evenly over the two.
+
+The even row of a pair can take either bank, and the odd row takes the
+other one. The store keeps the bank of each pair's even row, so reads still
+follow row order. The intake takes up to two rows a cycle, one for each
+bank, from one round-robin pointer. The preferred bank takes the first
+request after the pointer and the other bank the last one, so the two picks
+need no second arbiter in series, and the pointer moves past the first pick.
+The preferred bank is the one that holds fewer rows, and on a tie the one
+that did not take the last row. Clients that complete rows in the same
+cycles therefore spread over both banks whatever their group IDs, and no
+client waits behind the same clients in every round.
 
 A read wins its bank. The output pick sends a read to a request stage, and
 at the next edge the read takes its bank's macro inputs. Each bank takes rows
@@ -348,17 +360,20 @@ into two intake slots, west of the macros beside the packers. The older row
 (the head) is written or bypassed, and it waits while a read holds the
 bank, so the other slot can take the next row meanwhile. The slot that a row
 leaves drives the macro's write data, or the bypass row, in the next cycle,
-so a bank with both slots full takes no row. These decisions come from
-registers, so the pick does not reach the row selects. A client is passed
-over only while its next row waits in a head slot or stands behind one, so
-the bus is never idle while a stored row can be read, and the store drains
-as fast as rows arrive. One read returns in a cycle, so the two banks share
-one read register. Each packer holds its complete row until the store takes
-it, and its packing row can fill to a whole row meanwhile, so the worst
-burst (eight rows in one cycle, seven for one bank) needs no separate write
-queue. It costs the packers a few cycles of backpressure, which the deskew
-storage absorbs. The intake slots are the only select among the complete
-rows.
+so a bank with both slots full takes no row, and an even row goes to the
+other bank. These decisions come from registers, so the pick does not reach
+the row selects. A client is passed over only while its next row waits in a
+head slot or stands behind one. One read returns in a cycle, so the two
+banks share one read register.
+
+Each packer holds its complete row until the store takes it, and its packing
+row can fill to a whole row meanwhile, so the worst burst (eight rows in one
+cycle) needs no separate write queue. While its complete row waits, a packer
+may not spill a run into the next row, so a seven-member group completes at
+most two rows every three cycles against 0.654 offered. Such a group catches
+up only while the store takes its rows without waiting, which the intake
+does unless the bank that a row needs has both slots full. The intake slots are the only
+select among the complete rows.
 
 Latency
 ^^^^^^^
@@ -416,8 +431,12 @@ nearest 50,000, so the block is built with ``LANES = 6``, and the planned
 size is corrected to about 100,000 cells. At six lanes the block carries
 0.75 x 6 lanes of payload, 560 rows per 1000 cycles (315.6 Gb/s), and a
 400G line needs the eight-lane build. That build passes the same bench at
-eight lanes in ``make bench-lanes``, where the run ``mixes`` holds every
-client mix at full rate to at least 746 rows per 1000 cycles. The sign-off
+eight lanes in ``make bench-lanes``, where the run ``mixes`` runs every
+partition of the lanes into clients at full rate, at zero skew, with the gap
+phases shifted lane by lane and with two skew patterns of up to 105 words,
+each under two assignments of lanes and group IDs. Every mix must deliver
+every row with no overflow and at least 746 x LANES / 8 rows per 1000
+cycles over 30 frames. The sign-off
 goal for throughput scales the six-lane rate to eight lanes.
 
 With six lanes there are three deskew macros, so the block holds seven SRAM
