@@ -859,3 +859,53 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``mixes-1.3`` (:doc:`distribution_store_2`)
+     - 8b1d438
+     - 6, 7, 8
+     - extended bench run ``mixes`` on release 1.3's store: 88 and 120 mixes pass at 6 and 7 lanes, 16 of 176 fail at 8 lanes (616.21 to 744.73 rows per 1000 cycles, overflows)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``layout-11a`` (:doc:`distribution_store_2`)
+     - 6975fd1
+     - 6
+     - ``make signoff`` from a clean clone, every row free to take either bank: final layout met timing, but the floorplan check failed (starting utilization 48.20%) and the RC correlation failed (7.8% and 20.5%); the sign-off command was stopped
+     - +37.1
+     - 0
+     - +4.6 (FF)
+     - -
+     - 0
+     - 28,279 (synthesis)
+   * - ``mixes-pairs`` (:doc:`distribution_store_2`)
+     - 8b1d438
+     - 6, 7, 8
+     - extended bench run ``mixes`` on the store with pairs of rows (ddca353): every mix passes, 560.16, 653.61 and 746.78 rows per 1000 cycles or more; ``make bench-lanes`` passes every run at 6, 7 and 8 lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``layout-11`` (:doc:`distribution_store_2`)
+     - ddca353
+     - 6
+     - ``make signoff`` from a clean clone: final layout met timing, 8 of 9 own checks pass, stage margins fail at placement (+40.0 ps at ``client_id[0]`` against +70 ps); RC correlation 6.4% and 16.2%, starting utilization 47.79%
+     - +32.4
+     - 0
+     - +4.1 (FF)
+     - -
+     - 0
+     - 28,035 (synthesis)
+   * - ``ci-867b089``
+     - 867b089
+     - 6
+     - CI from a clean clone with an empty HOME, beside the sign-off of ``layout-11``: passed in 691 s (mutants check 235 s, 27 of 30 and 20 of 20 caught)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
