@@ -109,6 +109,23 @@ run ``mixes`` at eight lanes: 80 of 176 mixes fall under the rate (7+1
 aligned at 700.00 rows per 1000 cycles) and lanes overflow. The run is not
 in the sign-off bench, so the mutant stays a survivor there.
 
+Layout and sign-off
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of ddca353
+(``signoff-12``) built ``layout-11`` and gave::
+
+  SIGNOFF PASS zephyr_sgm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL stage-margins 0 s
+  place       40.0    70.0                 -  FAIL, setup
+
+Setup slack at SS, TT and FF is +35.1, +171.7 and +221.3 ps, hold +14.9,
++12.5 and +3.4 ps, IR drop 2.26% and power 102.8 mW. The other eight own
+checks pass (RC correlation 6.4% and 16.2%, starting utilization 47.79%).
+The placement miss is on ``client_id[0]``, where timing repair put an
+``INVx2`` and an ``INVx1`` before the port's ``BUFx4`` (166 ps of slew).
+No fix was tried.
+
 Not run
 -------
 
