@@ -912,7 +912,7 @@ Figures with a dash were not measured in that run.
    * - ``signoff-12`` (:doc:`distribution_store_2`)
      - ddca353
      - 6
-     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, 28 checks; 8 of 9 own checks pass, stage margins fail at placement (+40.0 ps against +70 ps), so the target fails; about 60 minutes for the command
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, 28 checks; 8 of 9 own checks pass, stage margins fail at placement (+40.0 ps against +70 ps), so the target fails; 2,824 s for the command, 70 minutes in all
      - +35.1
      - 0
      - +3.4 (FF)
