@@ -568,9 +568,10 @@ against them fail without the fix.
      - low
      - None. The interface note leaves the order between clients free, and
        no port rule that a user would expect separates the two. Rows whose
-       latest words arrive together are taken in round-robin order from one
-       pointer for both banks since the change of R23, and the bus order
-       still depends on the banks' reads, which the note does not expose.
+       latest words arrive together are taken from one pointer for both
+       banks, the preferred bank taking the first request after it and the
+       other bank the last, and the bus order still depends on the banks'
+       reads, which the note does not expose.
      - Argued in the mutation record. Per-client order, row content and
        the latency limit are checked in every run, and all of them pass on
        a copy with the mutant.

@@ -613,8 +613,8 @@ Contention
      - The read goes first and the write waits. Both complete, and each
        client's rows keep their order.
    * - Complete rows of several clients in one cycle
-     - Up to two are taken into the distribution store, in round-robin
-       order by client ID, and the others wait in their packers. Every
+     - Up to two are taken into the distribution store, and the others
+       wait in their packers. Which rows are taken first is free, and every
        client's rows keep their order.
    * - Two clients ready in one cycle
      - Round-robin by client ID, as above.
