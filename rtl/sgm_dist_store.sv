@@ -19,7 +19,7 @@ module sgm_dist_store (
   logic [7:0][3:0] write_index;      // next row slot to fill
   logic [7:0][3:0] read_index;       // next row slot to send
   logic [7:0][4:0] held_count;       // rows taken and not yet picked
-  logic [7:0][4:0] stored_count;     // rows in a bank or an intake slot, not yet picked
+  logic [7:0][4:0] stored_count;     // rows stored or to be written, not yet picked
   logic [7:0]      client_full;
   logic [7:0]      stored_any;
   logic [7:0][7:0] pair_bank;        // bank of the even row of each pair
@@ -28,12 +28,13 @@ module sgm_dist_store (
 
   // INTAKE SLOTS
   // Each bank takes rows into two slots. The older row, the head, is
-  // written or bypassed. It waits while its bank's macro inputs take a read,
-  // and the other slot can take the next row meanwhile. The slot that a row
-  // leaves from also drives the macro's write data and the bypass row in the
-  // next cycle, so a bank with both slots full takes no row.
+  // written or bypassed. It waits while its bank's macro inputs take a read
+  // or while it is open, and the other slot can take the next row meanwhile.
+  // The slot that a row leaves from also drives the macro's write data and
+  // the bypass row in the next cycle, so a bank with both slots full takes no
+  // row.
   logic [1:0][1:0]         slot_valid;
-  logic [1:0][1:0]         slot_fresh;       // row taken at the last edge
+  logic [1:0][1:0]         slot_open;        // neither stored nor bypassed yet
   logic [1:0][1:0][7:0]    slot_owner;       // one-hot client
   logic [1:0][1:0][2:0]    slot_client;
   logic [1:0][1:0][5:0]    slot_address;
@@ -218,13 +219,15 @@ module sgm_dist_store (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
-      slot_fresh <= '0;
+      slot_open <= '0;
       slot_owner <= '0;
       intake_head <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         for (int n = 0; n < 2; n++) begin
-          slot_fresh[b][n] <= bank_take[b] & (load_slot[b] == n[0]);
+          slot_open[b][n] <= (bank_take[b] & (load_slot[b] == n[0]))
+                           | (slot_open[b][n] & |(slot_owner[b][n] & keep_open)
+                              & ~(intake_leave[b] & (intake_head[b] == n[0])));
           if (bank_take[b] && load_slot[b] == n[0]) begin
             slot_valid[b][n] <= 1'b1;
             slot_owner[b][n] <= bank_grant[b];
@@ -273,27 +276,23 @@ module sgm_dist_store (
   // OUTPUT REQUESTS
   // A bypass row lands in the output register one cycle after its pick, so it
   // must not meet a read picked three cycles earlier, which is now in the
-  // macro. A client's next row can be read once it is in its bank or leaves
-  // the head slot for it in this cycle, so only a row that waits in a head
-  // slot or stands behind one holds its client back.
-  logic [7:0] intake_any;
-  logic [7:0] fresh_owner;
+  // macro, nor pass a read of its own client that has not reached the read
+  // register. A client's next row can be read once it is in its bank or
+  // leaves the head slot for it in this cycle, so only a row that waits in a
+  // head slot or stands behind one holds its client back.
+  logic [7:0] next_at_head;
   logic [7:0] reading;
   logic [7:0] head_waits;
   logic [7:0] read_ready;
   logic [7:0] bypass_ready;
 
-  assign intake_any = intake_owner[0] | intake_owner[1];
   always_comb begin
-    fresh_owner = '0;
-    for (int b = 0; b < 2; b++) begin
-      for (int n = 0; n < 2; n++) begin
-        fresh_owner = fresh_owner | (slot_owner[b][n] & {8{slot_fresh[b][n]}});
-      end
+    for (int c = 0; c < 8; c++) begin
+      next_at_head[c] = intake_owner[next_bank[c]][c];
     end
   end
 
-  assign reading = request_owner | issue_owner | access_owner | return_owner;
+  assign reading = request_owner | issue_owner | access_owner;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -306,25 +305,63 @@ module sgm_dist_store (
         end
       end
       read_ready[c] = stored_any[c] & ~head_waits[c];
-      bypass_ready[c] = intake_any[c] & ~stored_any[c] & ~reading[c] & ~access_valid;
+      bypass_ready[c] = next_at_head[c] & ~stored_any[c] & ~reading[c] & ~access_valid;
     end
   end
 
   assign serve_request = read_ready | bypass_ready;
 
   // PICK DECODE
+  // An open row is stored in the cycle it is not picked, with two exceptions
+  // for a client with nothing stored. Its rows stay open while a bypass row
+  // of the client leaves, and while its last read is still ahead of the read
+  // register and no other client has a row in the store or at its input.
+  // Storing a row behind its own client's read would put the next row behind
+  // this row's read, and so on, which kept a client on the bank path for as
+  // long as its rows kept coming. With other clients about, the open rows
+  // would take the slots that those clients need.
   logic [7:0] read_pick;
   logic [7:0] bypass_pick;
-  logic [7:0] write_owner;
+  logic [7:0] keep_open;
+  logic [7:0] busy;
+  logic [7:0] alone;
+  logic [7:0][2:0] store_count;
   logic       read_bank;
   logic [2:0] read_client;
   logic [2:0] read_slot;
   logic [1:0] bank_bypass;
+  logic [1:0] head_open;
+  logic [1:0] intake_write;
 
   assign read_pick = serve_grant & stored_any;
   assign bypass_pick = serve_grant & ~stored_any;
-  assign write_owner = fresh_owner & ~bypass_pick;
+  assign keep_open = ~stored_any & ((reading & alone) | bypass_ready);
   assign read_client = encode(read_pick);
+
+  always_comb begin
+    busy = row_valid | stored_any | reading;
+    for (int b = 0; b < 2; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        busy = busy | slot_owner[b][n];
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      alone[c] = ~|(busy & ~(8'd1 << c));
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      store_count[c] = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int n = 0; n < 2; n++) begin
+          if (slot_open[b][n] && slot_owner[b][n][c] && !keep_open[c]) begin
+            store_count[c] = store_count[c] + 3'd1;
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     read_slot = '0;
@@ -334,8 +371,10 @@ module sgm_dist_store (
       read_bank = read_bank | (read_pick[c] & next_bank[c]);
     end
     for (int b = 0; b < 2; b++) begin
-      bank_bypass[b] = |(intake_owner[b] & bypass_pick);
-      intake_leave[b] = intake_valid[b] & (~bank_read[b] | bank_bypass[b]);
+      bank_bypass[b] = |(intake_owner[b] & bypass_pick & (b[0] ? next_bank : ~next_bank));
+      head_open[b] = |(intake_owner[b] & keep_open);
+      intake_write[b] = intake_valid[b] & ~bank_bypass[b] & ~head_open[b];
+      intake_leave[b] = (intake_write[b] & ~bank_read[b]) | bank_bypass[b];
     end
   end
 
@@ -373,11 +412,7 @@ module sgm_dist_store (
         end else if (!row_ready[c] && serve_grant[c]) begin
           held_count[c] <= held_count[c] - 5'd1;
         end
-        if (write_owner[c] && !read_pick[c]) begin
-          stored_count[c] <= stored_count[c] + 5'd1;
-        end else if (!write_owner[c] && read_pick[c]) begin
-          stored_count[c] <= stored_count[c] - 5'd1;
-        end
+        stored_count[c] <= stored_count[c] + 5'(store_count[c]) - 5'(read_pick[c]);
       end
     end
   end
@@ -425,8 +460,9 @@ module sgm_dist_store (
 
   // MACRO INPUT CONTROL
   // The read of the request stage takes the macro inputs; otherwise the
-  // intake register's row is written, unless the pick takes it as a bypass
-  // row. A bypass row does not use the macro, so it can leave beside a read.
+  // head row is written, unless the pick takes it as a bypass row or it
+  // stays open. A bypass row does not use the macro, so it can leave beside a
+  // read.
   always_ff @(posedge clk) begin
     if (rst) begin
       macro_enable <= '0;
@@ -434,8 +470,8 @@ module sgm_dist_store (
       macro_bypass <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        macro_enable[b] <= bank_read[b] | (intake_valid[b] & ~bank_bypass[b]);
-        macro_write[b] <= ~bank_read[b] & intake_valid[b] & ~bank_bypass[b];
+        macro_enable[b] <= bank_read[b] | intake_write[b];
+        macro_write[b] <= ~bank_read[b] & intake_write[b];
         macro_bypass[b] <= bank_bypass[b];
       end
     end
