@@ -348,12 +348,16 @@ module zephyr_sgm_checker #(
   int mix_minimum = 0;                   // rows per 1000 cycles, in hundredths
   int mix_timing = 0;                    // aligned, phases, skew, wide
   int mix_assignment = 0;
+  bit latency_used = 1'b0;
   bit latency_enabled = 1'b0;
   logic [GROUPS-1:0] latency_clients = '0;   // clients measured, every client when zero
   int latency_from = 0;
   int latency_worst = 0;
   int latency_rows = 0;
   int latency_skipped = 0;
+  int window_worst = 0;                  // the same, since the last OP_LATENCY
+  int window_rows = 0;
+  int window_skipped = 0;
   int last_row_cycle [GROUPS] = '{default: -1};
   int reset_skip_cycle = -1;
   int reset_quiet_until = -1;
@@ -437,6 +441,7 @@ module zephyr_sgm_checker #(
     int mfc;
     int index;
     int latest;
+    int deciding;                        // lane whose overhead is later than every word, else -1
     int latency;
     logic [63:0] expected;
     logic [63:0] got;
@@ -453,6 +458,7 @@ module zephyr_sgm_checker #(
       mix_rows++;
     end
     latest = -1;
+    deciding = -1;
     mismatch = 1'b0;
     for (int slot = 0; slot < 8; slot++) begin
       got = client_data[64*slot +: 64];
@@ -469,12 +475,14 @@ module zephyr_sgm_checker #(
       end
       if (word_time[lane][mfc % 4][index] > latest) begin
         latest = word_time[lane][mfc % 4][index];
+        deciding = -1;
       end
 
       // A frame's words wait for the overhead of every member of that frame
       for (int member_lane = 0; member_lane < LANES; member_lane++) begin
         if (members_mask[member_lane] && overhead_time[member_lane][mfc % 4] > latest) begin
           latest = overhead_time[member_lane][mfc % 4];
+          deciding = member_lane;
         end
       end
     end
@@ -492,18 +500,26 @@ module zephyr_sgm_checker #(
       for (int other = 0; other < GROUPS; other++) begin
         if (other != client && last_row_cycle[other] >= latest) begin
           latency_skipped++;
+          window_skipped++;
           return;
         end
       end
     end
     if (latency_enabled) begin
       latency_rows++;
+      window_rows++;
       if (latency > latency_worst) begin
         latency_worst = latency;
       end
-      if (latency > LATENCY_LIMIT) begin
+      if (latency > window_worst) begin
+        window_worst = latency;
+      end
+      if (latency > LATENCY_LIMIT && deciding < 0) begin
         fail($sformatf("client %0d row %0d: %0d cycles from its latest word to the bus", client,
                        rows_seen[client], latency));
+      end else if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("client %0d row %0d: %0d cycles from the overhead of lane %0d to the bus", client,
+                       rows_seen[client], latency, deciding));
       end
     end
   endtask
@@ -570,7 +586,9 @@ module zephyr_sgm_checker #(
         end
         OP_MIX_END: judge_mix(cycle);
         OP_LATENCY: begin
-          latency_enabled = 1'b1;
+          close_latency_window(cycle);
+          latency_enabled = !op[8];
+          latency_used |= latency_enabled;
           latency_clients = op[GROUPS-1:0];
           latency_from = cycle;
         end
@@ -584,6 +602,22 @@ module zephyr_sgm_checker #(
       program_counter++;
     end
     drive_lanes(cycle);
+  endtask
+
+  // Each OP_LATENCY ends the window of the one before, and opens none with bit 8 set
+  task automatic close_latency_window(input int cycle);
+    if (!latency_enabled) begin
+      return;
+    end
+    $display("latency window %0d to %0d, clients %b: %0d rows measured, %0d left out, worst %0d cycles",
+             latency_from, cycle, latency_clients, window_rows, window_skipped, window_worst);
+    if (window_rows < LATENCY_MIN_ROWS) begin
+      fail($sformatf("latency measured on %0d rows from cycle %0d, fewer than %0d", window_rows, latency_from,
+                     LATENCY_MIN_ROWS));
+    end
+    window_worst = 0;
+    window_rows = 0;
+    window_skipped = 0;
   endtask
 
   // Rate of the clients of one mix together, against its minimum
@@ -722,12 +756,10 @@ module zephyr_sgm_checker #(
                        rows_seen[group]));
       end
     end
-    if (latency_enabled) begin
+    if (latency_used) begin
+      close_latency_window(program_cycle_seen());
       $display("FIGURE latency_cycles %0d", latency_worst);
       $display("latency: %0d rows measured, %0d left out behind another client", latency_rows, latency_skipped);
-      if (latency_rows < LATENCY_MIN_ROWS) begin
-        fail($sformatf("latency measured on %0d rows, fewer than %0d", latency_rows, LATENCY_MIN_ROWS));
-      end
     end
     if (measure_begin >= 0 && measure_end > measure_begin) begin
       $display("FIGURE rows_per_kcycle %0.2f", real'(measure_rows) * 1000.0 / real'(measure_end - measure_begin));
