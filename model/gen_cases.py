@@ -116,6 +116,27 @@ MIX_WINDOW = 10240                     # 30 frames at three words in four
 MIX_GOAL = 746                         # rows per 1000 cycles at eight lanes
 OP_MIX_START = 0x34
 OP_MIX_END = 0x35
+LATENCY_OFF = 0x100                    # OP_LATENCY argument that ends the window
+
+# A first client left alone on the bus after sharing it with a second one.
+# Each layout gives the gap patterns, the start delays in cycles, the first
+# and the second client as (group, lanes in member order) and the second
+# client's lane that loses lock. At each lane count the second layout keeps
+# every lane on one gap pattern.
+LONE_LAYOUTS = {
+    6: (((0b1011, 0b0111, 0b1110, 0b1101, 0b1011, 0b0111), (22, 22, 4, 25, 29, 21),
+         (5, [2, 5, 4, 1, 3]), (6, [0]), 0),
+        ((0b0111,) * 6, (17, 24, 8, 11, 14, 2), (5, [2, 0, 1, 4, 3]), (1, [5]), 5)),
+    7: (((0b1011, 0b0111, 0b1110, 0b1101, 0b1011, 0b0111, 0b1110), (24, 1, 10, 33, 38, 23, 24),
+         (7, [3, 6, 4, 2, 0]), (2, [5, 1]), 5),
+        ((0b1101,) * 7, (38, 9, 34, 16, 33, 29, 25), (5, [4, 3, 0, 2, 5]), (1, [6, 1]), 6)),
+    8: (((0b1011, 0b0111, 0b1110, 0b1101, 0b1011, 0b0111, 0b1110, 0b1101), (9, 0, 22, 15, 31, 4, 18, 26),
+         (2, [5, 0, 7, 3, 1, 6]), (4, [2, 4]), 4),
+        ((0b1110,) * 8, (12, 16, 19, 37, 25, 32, 22, 3), (5, [2, 7, 3, 5, 4]), (3, [0, 6, 1]), 6)),
+}
+LONE_SHARED = 10                       # frames with both clients on the bus
+LONE_WINDOW = 10240                    # 30 frames at three words in four
+LONE_LOST = 40                         # frames sent with a bad CRC, past the window
 
 
 class Scenario:
@@ -953,7 +974,8 @@ def run_backlog(lanes):
     words behind them. From frame T lane 2 forms group 6 alone and stops once
     the resize is complete, so group 2 is then alone on the bus. Its rows are
     held to the latency limit from the time at which the backlog can have
-    drained at a quarter word a cycle, plus a margin.
+    drained at a quarter word a cycle, plus a margin. The cases of
+    lone_client_case follow, each from a core reset.
     """
     scenario = Scenario("backlog", lanes)
     early, late = [0, 1], 2
@@ -983,8 +1005,78 @@ def run_backlog(lanes):
     scenario.lane(stop, model.OP_STOP, late)
     backlog = BACKLOG_LAG * 3 // 4
     scenario.ops.append(Op(switch + 4 * backlog + BACKLOG_MARGIN, model.OP_LATENCY, arg=1 << group))
-    scenario.stop_and_finish(switch + 6 * 342)
+    end = switch + 6 * 342
+    for lane in range(lanes):
+        scenario.lane(end, model.OP_STOP, lane)
+    cycle = scenario.register_sweep(end + 120)
+
+    # A lock-loss case never comes last. The final sweep would read its
+    # OVERFLOWS, which the interface leaves open for lanes four cycles apart.
+    phased, common = LONE_LAYOUTS[lanes]
+    for layout, loss in ((phased, False), (phased, True), (common, True), (common, False)):
+        cycle = lone_client_case(scenario, cycle, layout, loss)
+    scenario.stop_and_finish(cycle)
     return scenario
+
+
+def lone_client_case(scenario, cycle, layout, loss):
+    """Two clients at full rate from a core reset, then the first client alone on the bus.
+
+    After LONE_SHARED frames the second client stops, either with its lanes
+    idle from their next overhead on, or by a loss of lock: one of its lanes
+    sends bad overhead CRCs from then on, while its other lanes run on and
+    overflow once a frame because the client waits for the hunting lane.
+    The first client's rows are held to the latency limit for LONE_WINDOW
+    cycles, frame starts included, and the window closes at the next core
+    reset. Returns the cycle at which the next case can start.
+    """
+    lanes = scenario.lanes
+    patterns, delays, first, second, losing = layout
+    groups = dict([first, second])
+
+    # Core reset with the lanes stopped
+    for lane in range(lanes):
+        scenario.lane(cycle, model.OP_STOP, lane)
+    reset = cycle + MIX_DRAIN + (-cycle) % 4
+    scenario.ops.append(Op(reset, model.OP_LATENCY, arg=LATENCY_OFF))
+    scenario.ops.append(Op(reset, model.OP_CORE_RESET, arg=MIX_RESET))
+    cycle = reset + MIX_RESET
+    scenario.axi_free = cycle + AXI_SPACING
+
+    # Lanes lock on their first overhead, then APPLY maps them in mid-frame
+    cycle += 20
+    scenario.headers(cycle, groups)
+    for lane in range(lanes):
+        scenario.pattern(cycle, lane, patterns[lane])
+        scenario.start(cycle + delays[lane], lane, 0x00)
+    written = scenario.shadow(cycle, groups)
+    until = cycle + (LONE_SHARED + LONE_LOST + 4) * 342
+    apply = quiet_cycle(scenario, written + AXI_SPACING, span=64, until=until)
+    scenario.control(apply, model.CONTROL_APPLY)
+    frame = (next_frame(scenario, first[1][0], apply, until) + LONE_SHARED) & 0xFF
+
+    # Second client stops after its tenth frame
+    if loss:
+        scenario.corrupt(cycle, losing, frame, model.CORRUPT_CRC, count=LONE_LOST)
+        alone = overhead_cycle(scenario, losing, frame, until)
+    else:
+        stops = [overhead_cycle(scenario, lane, frame, until) for lane in second[1]]
+        for lane, at in zip(second[1], stops):
+            scenario.lane(at, model.OP_STOP, lane)
+        alone = min(stops)
+    scenario.ops.append(Op(alone, model.OP_LATENCY, arg=1 << first[0]))
+    end = alone + LONE_WINDOW
+    for lane in range(lanes):
+        scenario.lane(end, model.OP_STOP, lane)
+    if not loss:
+        return end
+
+    # Lock lost at the second bad overhead, read once the lanes are idle
+    scenario.corrupt(end, losing, 0, 0, count=0)      # good overheads in the next case
+    cycle = end + 120
+    for address in (model.REG_STATUS, lane_counter(losing, "crc"), lane_counter(losing, "lost")):
+        cycle = scenario.read(cycle, address)
+    return scenario.axi_free
 
 
 def run_workload(lanes):
