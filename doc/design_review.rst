@@ -251,9 +251,10 @@ other three are settled by the interface note as it stood, and the bench run
 directed tests of the resynchronization and resize rules and of a surviving
 mutant. Rows R14 to R21 answer open items found by reading the model against
 the RTL, by logic that no run drove and by surviving mutants. Rows R22 and R23
-are throughput faults at eight lanes. Rows R14, R16, R18, R22 and R23 failed on the
-RTL of their time and are fixed in the design, and the bench runs named
-against them fail without the fix.
+are throughput faults at eight lanes, and row R24 is a latency fault of the
+distribution store. Rows R14, R16, R18 and R22 to R24 failed on the RTL of
+their time and are fixed in the design, and the bench runs named against
+them fail without the fix.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +610,24 @@ against them fail without the fix.
        lane by lane, and skews of up to 32 and 105 words) and two
        assignments of lanes and group IDs. It fails at 8 lanes on the
        store of release 1.3 (``runs/distribution_store_2.rst``).
+   * - R24
+     - Two clients share the bus at full rate, and then the second one
+       stops. Once one row of the first client had gone through a bank, each
+       later row found the previous row's read still in the read pipeline,
+       so it was stored and read back too. The client kept the bank path for
+       as long as its rows came, and they left about four cycles late, 15
+       cycles after their latest word, and at about one frame start in eight
+       18 cycles after the deciding overhead.
+     - high
+     - Once a client's last stored row has been picked, and no other client
+       has a row in the store or at its input, the client's next rows stay
+       open in their slots until that read is on the bus and then bypass
+       (plan, Distribution queues).
+     - Run ``backlog`` at 6, 7 and 8 lanes, four phases from a core reset in
+       which the second client stops by idle lanes or by a loss of lock, and
+       every row of the first client is held to the limit for 30 frames
+       (``runs/distribution_store_3.rst``). Each phase fails at 18 cycles on
+       the store of release 1.4 and passes with a worst of 14.
 
 The three cases that did not hold:
 

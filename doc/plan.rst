@@ -358,13 +358,29 @@ A read wins its bank. The output pick sends a read to a request stage, and
 at the next edge the read takes its bank's macro inputs. Each bank takes rows
 into two intake slots, west of the macros beside the packers. The older row
 (the head) is written or bypassed, and it waits while a read holds the
-bank, so the other slot can take the next row meanwhile. The slot that a row
+bank or while it is open (below), so the other slot can take the next row
+meanwhile. The slot that a row
 leaves drives the macro's write data, or the bypass row, in the next cycle,
 so a bank with both slots full takes no row, and an even row goes to the
 other bank. These decisions come from registers, so the pick does not reach
 the row selects. A client is passed over only while its next row waits in a
 head slot or stands behind one. One read returns in a cycle, so the two
 banks share one read register.
+
+A client with nothing stored sends its rows by the bypass, from the slot
+straight to the output register. A row that is not picked in its first
+cycle is stored, because another client holds the bus, and the client's
+later rows follow it through the bank. Once the client's last stored row
+has been picked, its next rows stay open in their slots until that read is
+on the bus and then bypass one a cycle, provided no other client has a row
+in the store or at its input. Storing them would put each row behind the
+read of the one before, because a read takes four cycles from the pick to
+the bus and the rows of a client of three or more lanes come less than five
+cycles apart, so the client would keep the bank path for as long as its
+traffic lasts. With other clients about, the open rows are stored as
+before, to leave the slots to the other clients. A row whose client asks
+for the bypass but loses the output pick stays open too, so clients that
+are all on the bypass stay there.
 
 Each packer holds its complete row until the store takes it, and its packing
 row can fill to a whole row meanwhile, so the worst burst (eight rows in one

@@ -1019,3 +1019,63 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``backlog-1.4`` (:doc:`distribution_store_3`)
+     - 09421ae
+     - 6
+     - release 1.4's RTL against the extended run ``backlog`` of f203edb at 6, 7 and 8 lanes: every new phase fails at 18 cycles from the deciding overhead, 12, 16 and 12 rows over the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``store-mask`` (:doc:`distribution_store_3`)
+     - 09421ae
+     - 6
+     - scratch store, one held open row a client with its intake closed: ``groups`` fails at 8 lanes, ``mixes`` at 7 and 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``store-open`` (:doc:`distribution_store_3`)
+     - 09421ae
+     - 6
+     - scratch store, every open row held while its client's read is in flight: ``mixes`` fails at 8 lanes on 7+1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``store-alone`` (:doc:`distribution_store_3`)
+     - 09421ae
+     - 6
+     - scratch store, open rows held only with no other client in the store: ``mixes`` still fails at 8 lanes on 7+1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``store-bypass`` (:doc:`distribution_store_3`)
+     - f203edb
+     - 6
+     - the store of 7873228 with the extended bench: every run passes at 6, 7 and 8 lanes, new phases worst 14 cycles, ``mixes`` 746.68 rows per 1000 cycles or more at 8 lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``layout-13`` (:doc:`distribution_store_3`)
+     - 7873228
+     - 6
+     - layout of the mended store through the ECO stage: every stage target met (+76.7, +56.0, +46.7, +46.8, +42.3 ps)
+     - +42.3
+     - 0
+     - +4.3 (FF)
+     - -
+     - -
+     - -
