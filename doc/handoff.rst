@@ -61,16 +61,16 @@ earlier run::
 
     make views LAYOUT_DIR=/path/to/layout_run
 
-The views delivered with release 1.4 are written from the final layout
-``layout-12`` (``LAYOUT_DIR=build/layout``), as ``make signoff`` does. In
-its clean-clone run ``signoff-13`` (commit b6494c8) the timing model check
+The views delivered with release 1.5 are written from the final layout
+``layout-13`` (``LAYOUT_DIR=build/layout``), as ``make signoff`` does. In
+its clean-clone run ``signoff-14`` (commit f203edb) the timing model check
 passed at SS, TT and FF with 4,104 arcs each. The most pessimistic arc was
-``axi_rst_n`` hold: 7.70, 5.87 and 4.70 ps. The most optimistic arcs were
-0.45, 0.20 and 0.19 ps, and the largest interpolation bounds 0.89, 0.77 and
-1.14 ps.
+``axi_rst_n`` hold: 8.99, 6.85 and 5.38 ps. The most optimistic arcs were
+0.34, 0.30 and 0.20 ps, and the largest interpolation bounds 1.26, 0.76 and
+1.30 ps.
 Where a figure in this note names ``flow-v9``, it is release 1.0's.
 
-Every pin of release 1.4 stands where release 1.0 has it, with the same
+Every pin of release 1.5 stands where release 1.0 has it, with the same
 layer and shape (``make pins-check``), and the outline is unchanged, so the
 LEF of release 1.0 stays valid for floorplanning.
 
@@ -507,7 +507,7 @@ responses of requests that the core had already taken.
 Scan
 ----
 
-Every flip-flop is a scan flop, 29,857 at six lanes on ``layout-12``, in 16
+Every flip-flop is a scan flop, 29,857 at six lanes on ``layout-13``, in 16
 chains. Chain 0 holds 1,867 flops and chains 1 to 15 1,866 each.
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain ``n``. The 109
 ``axi_clk`` flops stand at the end of chain 4 behind a lockup latch, so
@@ -680,8 +680,8 @@ is refused as unreadable.
 Open points
 -----------
 
-- The whole sign-off run ``signoff-13`` on release 1.4's layout passed
-  every design check. Setup at SS is +31.1 ps and hold at FF +4.3 ps in
+- The whole sign-off run ``signoff-14`` on release 1.5's layout passed
+  every design check. Setup at SS is +42.8 ps and hold at FF +4.3 ps in
   sign-off, so the top has little hold margin to take from the block at FF.
 - The models are written by the router, whose timing of gate inputs that
   switch together makes them up to 12.5 ps worse than sign-off's timing at a

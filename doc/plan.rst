@@ -429,8 +429,8 @@ and at three words in four the next row forms in five or six.
 Scan chains
 ^^^^^^^^^^^
 
-Every flip-flop is a scan flop. At six lanes the design holds 29,769 flops,
-so 16 chains of 1,860 or 1,861 flops, balanced within one flop. The 109
+Every flip-flop is a scan flop. At six lanes the design holds 29,857 flops,
+so 16 chains of 1,866 or 1,867 flops, balanced within one flop. The 109
 ``axi_clk`` flops stand at the end of one chain behind a lockup latch. The
 kit's scan flop has only an inverted output, so a chain inverts at each flop,
 and the shift test accounts for it.

@@ -1079,3 +1079,23 @@ Figures with a dash were not measured in that run.
      - -
      - -
      - -
+   * - ``signoff-14`` (:doc:`signoff_14`)
+     - f203edb
+     - 6
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, 28 checks; all 9 own checks pass; 7,176 s for the command, 177 minutes in all, CI beside it for the last 24 minutes
+     - +42.8
+     - 0
+     - +4.3 (FF)
+     - -
+     - 0 beyond stock
+     - 22,336
+   * - ``ci-f203edb``
+     - f203edb
+     - 6
+     - CI from a clean clone with an empty HOME, beside the end of ``signoff-14``: passed in 1,637 s (mutants check 352 s, 27 of 30 and 20 of 20 caught)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
